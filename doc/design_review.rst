@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone by reviewers who had no part in it. Each finding
+below came with a concrete failing case. The fix column says what the plan does now, and the last
+column names the bench run or flow run that shows it. Bench runs are named by their plusargs
+(``case=sinr``); runs in runs/ by their record.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The SINR numerator left out the R01 cross term. With an interferer equal on both chains
+       (R00 = R11 = 1e5, Re R01 = 0.99e5) and a channel h = [a, a], the SINR read 20 dB where the
+       true value is 0 dB.
+     - high
+     - Each entry keeps cross sums Xr and Xi beside A0 and A1, and the SINR unit evaluates the
+       full quadratic form against the adjugate, cross term included.
+     - ``case=sinr``: h = [a, a] and h = [a, -a] against a correlated interferer
+   * - DR-2
+     - Squaring each derotated pilot made derotation pointless, because the magnitude of y times a
+       QPSK pilot does not depend on the pilot. An untransmitted beam read only 3 dB below a real one
+       and a wrong seed went unnoticed.
+     - high
+     - The entry sums products of neighbouring derotated pilots. Noise, foreign signals and a wrong
+       sequence do not correlate between pilots, so they average towards zero.
+     - ``case=sequence``: wrong seed and untransmitted beam; mutants in the Gold generator
+   * - DR-3
+     - Comb-4 resources (PBCH DMRS, density-3 CSI-RS) put every pilot of a symbol into one lane, so
+       one capture SRAM overflowed at 256 of 792 pilots while three stayed empty.
+     - medium
+     - The router sends the n-th measured RE of a symbol to lane n mod 4, so capture holds 1,024
+       REs of a symbol.
+     - ``case=capture``: 792 comb-4 pilots captured and drained in order
+   * - DR-4
+     - The next occasion's first beat replaced the configuration while the previous report's last
+       pairs were still in the SINR unit, sorter and formatter.
+     - high
+     - A carrier's packets are held off until its report has read its entries. The carrier fields
+       are taken into the report table when the report starts, and each pair's fields travel with
+       the pair.
+     - ``case=occasions``: back-to-back occasions with different configurations
+   * - DR-5
+     - Without a carrier tag, an SSB burst of one carrier during another carrier's occasion was
+       decoded with the wrong map and added into the wrong entries.
+     - high
+     - ``s_axis_re_tuser`` carries the carrier number. Entries, occasions, covariance sets and reports
+       are kept per carrier.
+     - ``case=occasions``: two carriers' occasions overlapping in time
+   * - DR-6
+     - Legal maps exceed the per-beat update limits (three frequency-multiplexed density-3 resources),
+       which corrupted results silently.
+     - high
+     - The two lowest-numbered entries of a beat are updated, the rest dropped and flagged. One
+       covariance set a beat follows from one set per carrier.
+     - ``case=sequence``: three resources in one beat, flag and unaffected pairs
+   * - DR-7
+     - Full-scale correlated interference saturated R00 and R11 but not R01, so det R went negative;
+       a full-scale resource wrapped its sum.
+     - high
+     - Sums saturate. A covariance set saturates as a whole and is frozen; d <= 0, q <= 0 or an
+       empty set gives SINR code 0 and a flag.
+     - ``case=sinr``: full scale, empty IMR set
+   * - DR-8
+     - After a reset in mid-traffic the history valid bits read from the SRAM were stale or random.
+     - high
+     - The 64 x 4 record-valid bits are flip-flops cleared by reset. SRAM contents are never trusted
+       without them.
+     - ``case=reset``: reset in mid-traffic, then a filtered report
+   * - DR-9
+     - ``s_axis_re_tready`` was a plain register with synchronous reset, so a reset asserted just before
+       an edge took one beat and then lost it.
+     - medium
+     - tready is the AND of its register and ``core_rst_n``, so it drops as soon as reset is asserted.
+     - ``test=reset_phases``: reset at every phase of a beat
+   * - DR-10
+     - Clock insertion from the southwest corner to the register file and back to the west
+       registers came to 380 to 410 ps against the 350 ps cap.
+     - high
+     - The tree is rooted at the core's centre with SLVT clock buffers, within 80 ps of trunk and
+       240 ps of tree.
+     - floorplan estimate in runs/; the measurement after the tree is still open
+   * - DR-11
+     - About 64 clock gates below a hand-built trunk left gated branches unbalanced (84 ps of skew).
+     - high
+     - The tree builder balances the gated branches; the register file is gated in groups of four
+       entries.
+     - post-tree skew in runs/, still open
+   * - DR-12
+     - The lanes' 32 multipliers were underestimated, so the block was nearer 55,000 to 60,000 cells.
+     - medium
+     - ``ENTRIES`` follows the first synthesis's count by unit.
+     - first synthesis record in runs/
+   * - DR-13
+     - A hold-off after every occasion cut back-to-back one-symbol occasions to 2.6 REs a cycle.
+     - medium
+     - The hold-off applies only to the same carrier's packets, which NR timing puts about 9,860
+       cycles later.
+     - ``case=workload`` (FIGURE re_per_cycle) and ``case=occasions`` (forced early occasion)
+   * - DR-14
+     - The budget left out clock-path OCV and real gate delays.
+     - medium
+     - About 718 ps of logic, 17 LVT levels a stage.
+     - placed timing at SS in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - A coherent sum over a wide resource cancels under an ordinary timing offset. A single-path SSB
+       34.7 ns late turns each of 60 PBCH DMRS pilots 6 degrees from the last, so the sum of the
+       symbol is near zero and a strong beam reads lowest.
+     - high
+     - The entry sums lag products of neighbouring pilots, which lose only cos 6 degrees
+       (0.02 dB) to the same offset and still average noise down (DR-2).
+     - ``case=sequence``: a beam with a 34.7 ns offset against one without
+   * - DR-16
+     - An entry of a carrier whose report had not read it yet was released and given to another
+       carrier, whose first update overwrote it.
+     - high
+     - Entries have an owner. A carrier can take only free entries, and its own packets,
+       configuration included, are held off while its report is pending, so it cannot release an
+       entry before it is read. A record for another carrier's entry is ignored and flagged.
+     - ``case=occasions``: a claim of a pending carrier's entry
+   * - DR-17
+     - 16-bit coherent sums saturated after 16 full-scale pilots, so two strong beams 6 dB apart
+       read the same.
+     - medium
+     - The sums are 32 bits, and the product shift, set from the pilot count, keeps full-scale
+       products from saturating; the report adds the shift back.
+     - ``case=sinr``: two full-scale beams 6 dB apart over 144 pilots

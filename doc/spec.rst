@@ -1,0 +1,204 @@
+sharpbill_bre specification
+===========================
+
+sharpbill_bre is the L1-RSRP and L1-SINR beam report engine of an FR2 handset modem. It sits after the
+FFT in the beam-management path, serves up to eight component carriers, and is one flat ASAP7 hard
+macro clocked by ``core_clk`` at 1105.92 MHz (904 ps), nine times the 122.88 MHz NR base rate. It
+takes four resource elements (REs) a cycle, measures the configured beam pairs of each carrier's
+measurement occasion, and sends a report of the best pairs within 300 cycles of the occasion's last
+RE. The ports, packet formats and arithmetic are given in the interface document; this document is
+the plan: units, pipeline, memories, clocking, budgets and floorplan.
+
+The block is flat. The register file's two-cycle update loop runs between the lanes and the SINR
+unit, and a partition boundary through it would cost about a third of the period in budgets.
+
+Normal operation
+----------------
+
+A carrier is first configured by a configuration packet: its control record (sort and group mode,
+history filter, IMR map and shifts, panel pairing) and, for each beam pair, an entry with its pilot
+map, Gold sequence seed, pair identifier, panel, shifts and offsets. The FFT then sends the symbols
+of the carrier's occasion, interleaved with other carriers' symbols. For each beat the resource
+decoder tags each RE as a pilot of an entry, an IMR sample or neither, the router spreads the
+measured REs over four lanes, and the lanes derotate pilots into 12-bit channel estimates or form
+the outer products of IMR samples. The combiner passes at most two pilots a beat to the register
+file's two update streams and adds the beat's IMR products into the carrier's covariance set.
+
+Each update stream multiplies the new estimate with the entry's previous one and adds the lag
+products into the entry's sums. When the symbol flagged as the occasion's last ends, the occasion
+closes and its report is queued. The report reads the carrier's entries one every three cycles; the
+SINR unit forms each pair's RSRP and SINR in a logarithmic unit; the history keeps each pair's last
+four values and gives the filtered mean; the sorter picks the best four pairs (or in group mode the
+best pair of beams on two panels that can be received together), and the formatter sends five beats.
+
+Why lag products
+~~~~~~~~~~~~~~~~
+
+An entry keeps ``A0 = sum(h0[m] * conj(h0[m-1]))``, ``A1`` likewise for chain 1, and the cross sum
+``X = sum(h0[m] * conj(h1[m-1]))``, over neighbouring pilots of a symbol. Their real parts estimate the
+received pilot energy and the channel's outer product without the noise bias that plain squares
+carry, because noise, interference and a wrong pilot sequence do not correlate between neighbouring
+pilots. A sum of the complex estimates themselves would give the same noise reduction, but it cancels
+when a timing offset turns the channel across a wide resource (design review DR-15), and it needs
+wider fields than the register file's two 32-bit fields to hold 144 full-scale pilots (DR-17). The
+lag products lose ``cos`` of the turn between neighbouring pilots, 0.02 dB for a 34.7 ns offset at
+480 kHz pilot spacing.
+
+The SINR of the two-chain combiner is ``h^H R^-1 h``. With ``adj(R)`` the adjugate it equals
+``q / det(R)``, where ``q = R11*E0 + R00*E1 - 2*Re(R01*conj(X))`` uses the full cross term
+(DR-1). The entry's sums stand in for ``E0 = |h0|^2``, ``E1 = |h1|^2`` and ``X = h0*conj(h1)``.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Unit
+     - Function
+     - Instance
+   * - input stage
+     - input register with a one-beat skid for the hold-off, packet framing, occasion and symbol
+       state, configuration parser, descriptor table of ``ENTRIES`` entries with their owners
+     - ``u_input``
+   * - Gold generators
+     - one per entry, stepped two bits a pilot; the 1600-step advance of a new seed is computed
+       once, when the seed is written, by one shared XOR network
+     - ``u_input``
+   * - decoder and router
+     - per-entry pilot trackers (next pilot, remaining count), RE ownership, the two-lowest
+       selection, IMR range, compaction of measured REs and rotation to lane ``n mod 4``
+     - ``u_input``
+   * - lanes
+     - derotation by the QPSK pilot, round half up and saturation to 12 bits; IMR outer products
+       with eight 12 x 12 multipliers
+     - ``u_lane_0`` to ``u_lane_3``
+   * - combiner and covariance
+     - two update streams; per-carrier covariance sets with whole-set saturation
+     - ``u_combiner``, ``u_covariance``
+   * - register file
+     - ``ENTRIES`` x 64 energy bank (A1, A0), cross bank (Xi, Xr) and previous-estimate bank; two
+       update streams with lag products and the two-cycle read-add-write loop with forwarding; a
+       third read port for the report
+     - ``u_regfile``
+   * - SINR unit
+     - block-floating scaling, four shared 16 x 16 multipliers, logarithm by leading one and the
+       64-entry table
+     - ``u_sinr``
+   * - history
+     - two 256 x 128 banks, pair identifier by occasion slot; 64 x 4 valid flip-flops
+     - ``u_history``
+   * - sorter, report
+     - best four or group mode; report queue, report table and formatter
+     - ``u_sorter``, ``u_report``
+   * - capture, output
+     - four 256 x 64 capture banks, drain; report-stream arbitration and a two-entry skid buffer
+     - ``u_capture``, ``u_output``
+
+The register-file loop is fixed at two cycles: the entry read is registered in the first cycle and
+the saturating add and write complete in the second. An update of an entry that either stream wrote
+in the cycle before takes that cycle's write data instead of the stale read, so pilots of one entry
+in consecutive beats are forwarded. The previous estimate is forwarded the same way.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+   * - ``u_capture.u_ram_0`` to ``u_ram_3``
+     - fakeram_256x64
+     - lane ``k``'s measured REs of one armed symbol, raw 64-bit words; written while capturing, read
+       while draining, never both
+   * - ``u_history.u_ram_0``, ``u_ram_1``
+     - fakeram_256x128
+     - history records, address ``{pair_id, slot}``. The report reads three older records of a
+       pair from the committed bank while writing the new one into the other; the new words are
+       copied into the committed bank in the background. The wrapper holds a posted write for one
+       cycle, and a read of that word returns the new data.
+
+Every macro sits behind a wrapper that holds the read data while the RAM is idle. The fakeram views
+have one timing view for every corner, so SRAM timing and power figures are estimates. For static IR
+drop the 256 x 64 macro is modelled at 3 mW and the 256 x 128 at 5 mW.
+
+Clocks, reset and test
+----------------------
+
+``core_clk`` is the only clock. Functional logic uses a synchronous reset taken from a two-flop
+synchronizer, because ASAP7 scan flip-flops have no asynchronous reset. ``s_axis_re_tready`` and
+``m_axis_rpt_tvalid`` are ANDed with ``core_rst_n``, so no transfer is taken or offered from the moment
+reset is asserted (DR-9). In ``test_mode`` the synchronizer is bypassed and the tester controls reset.
+
+Clock gates are ICG cells behind a wrapper, with their test enable on ``scan_en``. The register file
+is gated in groups of entries. Flip-flops are SDFH scan flip-flops with only a QN output, so chains
+invert. Sixteen chains of about 560 flip-flops are stitched by placement, with ``scan_in`` and
+``scan_out`` on the south edge; shift runs at 100 MHz in the ``shift`` mode. No chain ends on the
+synchronizer's first stage, which is not scanned.
+
+Timing budgets
+--------------
+
+At SS (0.63 V, 100 C) the 904 ps period less 27 ps of setup uncertainty and about 60 ps of 5% OCV on
+the data and clock paths leaves about 815 ps. The SDFH clock-to-QN (73 ps) and setup (24 ps) leave
+about 718 ps of logic, about 17 LVT gate levels at 42 ps, and pipeline stages are cut to that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+     - Left inside
+     - Rule
+   * - ``s_axis_re_*`` inputs
+     - 407 ps
+     - 904 - 407 - 27 = 470 ps
+     - straight into registers at the west edge
+   * - ``s_axis_re_tready``
+     - 407 ps
+     - 470 ps
+     - from a register, ANDed with reset
+   * - ``m_axis_rpt_*`` outputs
+     - 452 ps
+     - 904 - 452 - 27 = 425 ps
+     - straight from registers at the east edge
+   * - ``m_axis_rpt_tready``
+     - 452 ps
+     - 425 ps
+     - into the skid buffer's control
+
+External minimum delays are 0 ps, and hold is checked at FF with 10 ps of uncertainty. Each fakeram
+input needs about 50 ps of hold. The port registers must be clocked within 30 ps of the mean clock
+arrival (5% of the period is 45 ps).
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the southwest corner and the tree is rooted at the core's centre. With the
+core's half width and half height as the trunk, and SLVT clock buffers with the clock wire modelled
+on M5, the budget is 80 ps of trunk and 240 ps of tree, 320 ps against the 350 ps cap, with skew below
+80 ps (DR-10, DR-11). The tree builder balances the gated branches itself; the fakeram clock pins are
+hung on the register tree after it is built, so that the SRAMs are clocked with their flip-flops.
+
+Report latency
+~~~~~~~~~~~~~~
+
+From the last RE beat of an occasion to the last report beat, with ``m_axis_rpt_tready`` high: the
+input stage, decoder, lanes and combiner, the update drain, three cycles a pair for the report reads
+and the three history reads (72 cycles for 24 pairs, 96 for 32), the SINR and logarithm pipeline,
+the sorter and five report beats, plus at most one capture packet of 32 beats already on the stream.
+The bench measures the figure (``FIGURE report_latency_cycles``) against the 300-cycle limit.
+
+Configuration limits
+--------------------
+
+* A pilot sequence is indexed from the entry's first pilot of the occasion and continues across its
+  symbols, as for PBCH DMRS. A sequence that restarts each symbol, as for CSI-RS, needs one entry a
+  symbol.
+* Pilot spacing is 4 subcarriers or more, so an entry has at most one pilot a beat.
+* The product shift should be at least ``ceil(log2(pilots)) - 8`` for full-scale estimates, so that
+  the sums cannot saturate; the report adds the shift back.
+* Pair identifiers must differ within a report.
