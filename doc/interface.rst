@@ -114,7 +114,8 @@ Entries
 The block has ``ENTRIES`` entries (24 in this implementation). An entry is one beam pair: a CMR
 resource measured on one receive panel. Each entry is free or owned by one carrier. A type 2 record
 with enable set claims the entry for the packet's carrier if it is free or already owned by that
-carrier; with enable clear it releases an entry that the carrier owns. A record that names an entry
+carrier; with enable clear it releases an entry that the carrier owns, and it does nothing to a free
+entry. A record that names an entry
 owned by another carrier, or an entry number of ``ENTRIES`` or more, is ignored and sets the flag
 *entry conflict* in the carrier's next report. Type 3 and 4 records apply only to entries that the
 carrier owns after the records before them; otherwise they are ignored with the same flag. Because a
@@ -157,7 +158,8 @@ Bits     Field                 Meaning
 =======  ====================  ================================================================
 
 A claim with enable set writes all fields. The sequence and offsets of a newly claimed entry keep
-their previous values until type 3 and 4 records set them.
+their previous values until type 3 and 4 records set them; after reset they are undefined until
+written.
 
 Resource sequence record (type 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -344,7 +346,7 @@ In group mode the best pair of each panel is found by the same key. Of the panel
 sort-metric codes wins; ties go to the larger sum of the other metric's codes, then to the panel pair
 earliest in the ``pairing`` order. The report gives that panel pair's two beam pairs, the better by key
 first. With no such panel pair, the report gives the best pair alone and sets the flag *no group
-partner*.
+partner*; with no measured pair at all it gives no pair and sets the same flag.
 
 Report packet
 ~~~~~~~~~~~~~
@@ -399,7 +401,7 @@ Pilot capture
 raw 64-bit words of the symbol's measured REs are stored in order, up to 1,024; further REs are
 dropped and the capture's overflow flag is set. When the symbol ends, the capture is drained on the
 report stream and capture becomes idle after its last packet. An arm that arrives while capture is
-busy (capturing, waiting or draining) is ignored, and the next capture's header shows it.
+busy (capturing, waiting or draining) is ignored, and every header of the next capture shows it.
 
 A drain is a run of packets with ``m_axis_rpt_tuser = 2``. Each has a header beat followed by up to 31
 REs. Packet ``i`` carries REs ``31i`` to ``31i + 30``; a capture of no REs sends one header alone.
@@ -425,32 +427,45 @@ capture packet, so a report waits for at most one capture packet (32 beats).
 Requests that meet
 ------------------
 
-============================================  =============================================================
-Case                                          Outcome
-============================================  =============================================================
-Pilots of one entry in consecutive beats      each update sees the previous one's result
-Two entries updated in one beat               independent; an entry is never updated twice in a beat
-Next occasion of a carrier before its         held off (tready low) until the report has read the
-report has read its entries                   carrier's entries
-Configuration for a carrier whose             rejected whole and flagged in that carrier's next report
-occasion is open
-Configuration naming another carrier's        that record is ignored and flagged
-entry
-Three or more entries with pilots in one      the two lowest-numbered are updated, the rest dropped
-beat                                          and flagged
-One RE that is a pilot of two entries         the lower-numbered entry takes it, the other's pilot
-                                              is dropped and flagged
-CMR pilot inside the IMR range                used as a pilot only
-Capture armed while capture is busy           ignored, shown in the next capture header
-Beam report and capture packet both ready     the beam report goes first at the packet boundary
-A report reading history that the previous    sees the previous report's records
-report has just written
-Accumulator or covariance saturation          saturates and flags as above
-``d <= 0``, ``q <= 0`` or ``N = 0``                SINR invalid, code 0, flagged
-``A0 + A1 <= 0``                              RSRP code 0
-Equal keys in the sorter                      lower entry number first
-Group mode with no allowed panel pair         best pair alone, *no group partner* set
-Packet start without ``tlast`` before         the open packet ends at the beat before
-Reset in mid-packet                           the packet is lost; the next accepted beat must start a
-                                              packet
-============================================  =============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Pilots of one entry in consecutive beats
+     - each update sees the previous one's result
+   * - Two entries updated in one beat
+     - independent; an entry is never updated twice in a beat
+   * - Next occasion of a carrier before its report has read its entries
+     - held off (tready low) until the report has read the carrier's entries
+   * - Configuration for a carrier whose occasion is open
+     - rejected whole and flagged in that carrier's next report
+   * - Configuration naming another carrier's entry
+     - that record is ignored and flagged
+   * - Three or more entries with pilots in one beat
+     - the two lowest-numbered are updated, the rest dropped and flagged
+   * - One RE that is a pilot of two entries
+     - the lower-numbered entry takes it, the other's pilot is dropped and flagged
+   * - CMR pilot inside the IMR range
+     - used as a pilot only
+   * - Capture armed while capture is busy
+     - ignored, shown in the next capture's headers
+   * - Beam report and capture packet both ready
+     - the beam report goes first at the packet boundary
+   * - A report reading history that the previous report has just written
+     - sees the previous report's records
+   * - Accumulator or covariance saturation
+     - saturates and flags as above
+   * - ``d <= 0``, ``q <= 0`` or ``N = 0``
+     - SINR invalid and flagged; code 0 unless the filter averages in older valid values
+   * - ``A0 + A1 <= 0``
+     - RSRP code 0
+   * - Equal keys in the sorter
+     - lower entry number first
+   * - Group mode with no allowed panel pair
+     - best pair alone, *no group partner* set
+   * - Packet start without ``tlast`` before it
+     - the open packet ends at the beat before
+   * - Reset in mid-packet
+     - the packet is lost; the next accepted beat must start a packet
