@@ -81,8 +81,10 @@ Hold-off
 
 From the close of a carrier's occasion until the report has read all of that carrier's entries, the
 carrier is report-pending. The first beat of any packet (symbol or configuration) of a report-pending
-carrier is held, with ``s_axis_re_tready`` low, until the carrier is no longer report-pending. While it
-is held, no other beat is accepted. Apart from reset this is the only time that tready is low.
+carrier is accepted into the input register and held there, and ``s_axis_re_tready`` is low from the
+next cycle until the carrier is no longer report-pending. The held beat is then processed and tready
+rises again. So exactly one beat, the held one, is accepted during a hold-off, because tready comes
+from a register. Apart from reset this is the only time that tready is low.
 
 Reset
 -----
@@ -438,7 +440,8 @@ Requests that meet
    * - Two entries updated in one beat
      - independent; an entry is never updated twice in a beat
    * - Next occasion of a carrier before its report has read its entries
-     - held off (tready low) until the report has read the carrier's entries
+     - its first beat is held in the input register and tready is low until the report has read the
+       carrier's entries
    * - Configuration for a carrier whose occasion is open
      - rejected whole and flagged in that carrier's next report
    * - Configuration naming another carrier's entry

@@ -1,0 +1,45 @@
+module bre_gold (
+  input  logic        core_clk,
+  input  logic        test_enable,
+  input  logic        restart,
+  input  logic        advance,
+  input  logic [30:0] seed,
+  output logic [1:0]  pilot_sign
+);
+
+  `include "bre_gold_advance.svh"
+
+  logic        gated_clock;
+  logic [30:0] x1;
+  logic [30:0] x2;
+  logic [30:0] x1_now;
+  logic [30:0] x2_now;
+
+  // x1 restarts at its state after the 1600-bit offset, x2 at the raw seed.
+  // the offset of x2 is applied at the output instead, by the first two rows of the advance matrix,
+  // so that a seed needs no conversion when it is written
+  assign x1_now = restart ? GOLD_X1_START : x1;
+  assign x2_now = restart ? seed : x2;
+
+  assign pilot_sign[0] = x1_now[0] ^ (^(x2_now & GOLD_X2_MASK_0));
+  assign pilot_sign[1] = x1_now[1] ^ (^(x2_now & GOLD_X2_MASK_1));
+
+  bre_clock_gate u_clock_gate (
+    .clock       (core_clk),
+    .enable      (restart || advance),
+    .test_enable (test_enable),
+    .gated_clock (gated_clock)
+  );
+
+  // two sequence bits a pilot
+  always_ff @(posedge gated_clock) begin
+    if (advance) begin
+      x1 <= {x1_now[1] ^ x1_now[4], x1_now[0] ^ x1_now[3], x1_now[30:2]};
+      x2 <= {^x2_now[4:1], ^x2_now[3:0], x2_now[30:2]};
+    end else begin
+      x1 <= x1_now;
+      x2 <= x2_now;
+    end
+  end
+
+endmodule
