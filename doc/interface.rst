@@ -203,10 +203,12 @@ Because the step is at least 4, an entry has at most one pilot in a beat. In eac
    the rest are dropped.
 3. An RE is an IMR sample if occasion symbol ``i`` has its ``imr_symbols`` bit set, its subcarrier lies
    in ``[imr_first, imr_first + imr_count)``, and it is no entry's pilot.
+4. Of the beat's IMR samples, the two lowest-numbered are used and the rest are not counted.
 
 A dropped pilot sets the flag *CMR excess* in the carrier's next report and leaves its entry
-unchanged. Kept pilots and IMR samples are the measured REs. At most two entries and one covariance
-set (the carrier's own) are updated in a beat.
+unchanged. An IMR sample that is not used sets no flag, because the covariance is a mean over the
+samples that are counted. Kept pilots and used IMR samples are the measured REs. At most two entries
+and one covariance set (the carrier's own, with at most two samples) are updated in a beat.
 
 Pilot sequence
 ~~~~~~~~~~~~~~
@@ -239,7 +241,7 @@ Covariance sets
 ~~~~~~~~~~~~~~~
 
 Each carrier has one covariance set of four signed 32-bit sums ``R00, R11, R01r, R01i`` and a 16-bit
-sample count ``N``, all zero at the start of the carrier's occasion. In each beat with IMR samples,
+sample count ``N``, all zero at the start of the carrier's occasion. In each beat with used IMR samples,
 each sum of the beat's outer products is shifted, ``floor(sum / 2^ship)``, and added. If any of the
 four results would lie outside the signed 32-bit range, the set keeps its previous values, the
 *covariance saturated* flag is set, and the set takes no further samples in that occasion. Otherwise

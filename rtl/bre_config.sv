@@ -89,51 +89,51 @@ module bre_config #(
     logic [5:0]  pairing;
   } control_t;
 
-  logic [3:0]                live_control;
-  logic [3:0]                live_map;
-  logic [3:0]                live_sequence;
-  logic [3:0]                live_offsets;
-  logic [3:0][5:0]           number;
-  logic [3:0]                in_range;
-  logic [3:0]                enable_bit;
-  logic [3:0][ENTRIES-1:0]   target;
-  logic [ENTRIES-1:0]        ours;
-  logic [ENTRIES-1:0]        theirs;
-  logic [3:0]                other;
-  logic [3:0]                owned_before;
-  logic [3:0]                map_ok;
-  logic [3:0]                sequence_ok;
-  logic [3:0]                offsets_ok;
-  logic                      conflict;
-
-  logic [3:0]                control_last;
-  control_t                  control_bus;
-  logic [11:0]               control_count;
-
   localparam int MAP_BITS = $bits(map_t);
   localparam int SEQUENCE_BITS = $bits(sequence_t);
   localparam int OFFSETS_BITS = $bits(offsets_t);
   localparam int CONTROL_BITS = $bits(control_t);
 
+  logic [3:0]                   live_control;
+  logic [3:0]                   live_map;
+  logic [3:0]                   live_sequence;
+  logic [3:0]                   live_offsets;
+  logic [3:0][5:0]              number;
+  logic [3:0]                   in_range;
+  logic [3:0]                   enable_bit;
+  logic [3:0][ENTRIES-1:0]      target;
+  logic [ENTRIES-1:0]           ours;
+  logic [ENTRIES-1:0]           theirs;
+  logic [3:0]                   other;
+  logic [3:0]                   owned_before;
+  logic [3:0]                   map_ok;
+  logic [3:0]                   sequence_ok;
+  logic [3:0]                   offsets_ok;
+  logic                         conflict;
+
   // the records of a beat as flat vectors, one slice a record
-  logic [4*MAP_BITS-1:0]       map_in;
-  logic [4*SEQUENCE_BITS-1:0]  sequence_in;
-  logic [4*OFFSETS_BITS-1:0]   offsets_in;
-  logic [4*CONTROL_BITS-1:0]   control_in;
-  logic [3:0][11:0]            control_count_in;
+  logic [4*MAP_BITS-1:0]        map_in;
+  logic [4*SEQUENCE_BITS-1:0]   sequence_in;
+  logic [4*OFFSETS_BITS-1:0]    offsets_in;
+  logic [4*CONTROL_BITS-1:0]    control_in;
+  logic [3:0][11:0]             control_count_in;
 
-  logic [ENTRIES-1:0][5:0]     entry_pair_id;
-  logic [ENTRIES-1:0][1:0]     entry_panel;
-  logic [ENTRIES-1:0][15:0]    entry_rsrp_offset;
-  logic [ENTRIES-1:0][15:0]    entry_sinr_offset;
-  logic [7:0]                  control_sort_mode;
-  logic [7:0]                  control_group_mode;
-  logic [7:0]                  control_filter;
-  logic [7:0][5:0]             control_pairing;
+  logic [3:0]                   control_last;
+  control_t                     control_bus;
+  logic [11:0]                  control_count;
 
-  logic [7:0]                flag_config_rejected;
-  logic [7:0]                flag_entry_conflict;
-  logic [7:0]                flag_cmr_excess;
+  logic [ENTRIES-1:0][5:0]      entry_pair_id;
+  logic [ENTRIES-1:0][1:0]      entry_panel;
+  logic [ENTRIES-1:0][15:0]     entry_rsrp_offset;
+  logic [ENTRIES-1:0][15:0]     entry_sinr_offset;
+  logic [7:0]                   control_sort_mode;
+  logic [7:0]                   control_group_mode;
+  logic [7:0]                   control_filter;
+  logic [7:0][5:0]              control_pairing;
+
+  logic [7:0]                   flag_config_rejected;
+  logic [7:0]                   flag_entry_conflict;
+  logic [7:0]                   flag_cmr_excess;
 
   // record decode
   for (genvar j = 0; j < 4; j++) begin : g_record

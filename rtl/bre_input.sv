@@ -201,9 +201,7 @@ module bre_input #(
   logic [7:0][2:0]           control_imr_sample_shift;
   logic [7:0][3:0]           control_imr_product_shift;
 
-  // input register and hold-off.
-  // tready is the inverse of the hold computed for the next cycle, so a start beat of a
-  // report-pending carrier stops the stream on the edge after it is taken, and no other beat enters
+  // input register and hold-off
   assign accept = s_axis_re_tvalid && s_axis_re_tready;
   assign beat_start = beat_user[1];
   assign beat_carrier = beat_user[5:3];
@@ -227,6 +225,9 @@ module bre_input #(
   assign incoming_start = accept ? s_axis_re_tuser[1] : beat_start;
   assign incoming_carrier = accept ? s_axis_re_tuser[5:3] : beat_carrier;
 
+  // tready is the inverse of the next cycle's hold, so a start beat of a report-pending carrier lowers it
+  // on the edge that takes the beat and no other beat enters while it waits. the port's tuser reaches the
+  // tready register through the carrier lookup below, the only logic between a port and a register
   always_comb begin
     logic closing;
 

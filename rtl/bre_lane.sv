@@ -108,6 +108,8 @@ module bre_lane (
       group = padded[2*k +: 3];
       one = group[1] ^ group[0];
       two = group == 3'b100 || group == 3'b011;
+      // minus inverts the row and adds one through row 6, so flipping it negates the digit; a zero digit
+      // stays zero either way
       minus = group[2] ^ negate;
       row = ({14{one}} & wide) | ({14{two}} & {wide[12:0], 1'b0});
       row = row ^ {14{minus}};

@@ -10,32 +10,36 @@ module bre_log2 #(
 
   `include "bre_log2_table.svh"
 
-  logic                     found;
-  logic [EXPONENT_BITS-1:0] exponent;
+  logic [WIDTH-1:0]         above;
+  logic [WIDTH-1:0]         leading;
   logic [WIDTH+5:0]         extended;
+  logic [EXPONENT_BITS-1:0] exponent;
   logic [5:0]               fraction;
   logic                     found_q;
   logic [EXPONENT_BITS-1:0] exponent_q;
   logic [5:0]               fraction_q;
 
-  // leading one
+  // leading one, one-hot, so that the exponent and the six bits below it are plain and-or trees
+  assign above[WIDTH-1] = 1'b0;
+
+  for (genvar i = 0; i < WIDTH - 1; i++) begin : above_slice
+    assign above[i] = |value[WIDTH-1:i+1];
+  end
+
+  assign leading = value & ~above;
+  assign extended = {value, 6'b0};
+
   always_comb begin
-    found = 1'b0;
     exponent = '0;
+    fraction = '0;
     for (int i = 0; i < WIDTH; i++) begin
-      if (value[i]) begin
-        found = 1'b1;
-        exponent = EXPONENT_BITS'(i);
-      end
+      exponent = exponent | ({EXPONENT_BITS{leading[i]}} & EXPONENT_BITS'(i));
+      fraction = fraction | ({6{leading[i]}} & extended[i+:6]);
     end
   end
 
-  // six bits below the leading one, zeros below bit 0
-  assign extended = {value, 6'b0};
-  assign fraction = 6'(extended >> exponent);
-
   always_ff @(posedge clock) begin
-    found_q <= found;
+    found_q <= |value;
     exponent_q <= exponent;
     fraction_q <= fraction;
   end

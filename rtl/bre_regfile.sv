@@ -18,23 +18,39 @@ module bre_regfile #(
   output logic                     report_read_saturated
 );
 
-  // an update presented in cycle t is written at the end of cycle t + 3
-  localparam int UPDATE_LATENCY = 4;
+  // a report read sees every update presented this many cycles earlier or before
+  localparam int UPDATE_LATENCY = 5;
 
-  localparam logic [31:0] SUM_MAX = 32'h7fff_ffff;
-  localparam logic [31:0] SUM_MIN = 32'h8000_0000;
-
+  // the upper seven bits take only a carry or a borrow, so their results are prepared beside
+  // the low 25-bit add and its carry selects one, which keeps the loop short
   function automatic logic [32:0] saturating_add(input logic [31:0] sum, input logic [24:0] increment);
-    logic [32:0] total;
-    total = {sum[31], sum} + {{8{increment[24]}}, increment};
-    if (total[32] != total[31]) begin
-      saturating_add = {1'b1, total[32] ? SUM_MIN : SUM_MAX};
+    logic [25:0] low;
+    logic [6:0]  high;
+    logic [6:0]  high_up;
+    logic [6:0]  high_down;
+    logic        at_maximum;
+    logic        at_minimum;
+    logic        above;
+    logic        below;
+    at_maximum = sum[31:25] == 7'h3f;
+    at_minimum = sum[31:25] == 7'h40;
+    high_up = at_maximum ? sum[31:25] : sum[31:25] + 7'd1;
+    high_down = at_minimum ? sum[31:25] : sum[31:25] - 7'd1;
+    low = {1'b0, sum[24:0]} + {1'b0, increment};
+    above = !increment[24] && at_maximum && low[25];
+    below = increment[24] && at_minimum && !low[25];
+    if (low[25] && !increment[24]) begin
+      high = high_up;
+    end else if (!low[25] && increment[24]) begin
+      high = high_down;
     end else begin
-      saturating_add = {1'b0, total[31:0]};
+      high = sum[31:25];
     end
+    saturating_add = {above || below, high, (low[24:0] | {25{above}}) & ~{25{below}}};
   endfunction
 
-  // previous estimate and its valid bit, read and written in the update's first cycle
+  // previous estimate and valid bit are read and written in the update's first cycle, so pilots
+  // of one entry in consecutive beats need no forwarding here
   logic [1:0][ENTRIES-1:0] previous_write;
   logic [1:0][47:0]        previous_read;
   logic [ENTRIES-1:0]      previous_valid;
@@ -83,25 +99,20 @@ module bre_regfile #(
   end
 
   // occasion clears travel with the updates presented in the same cycle
-  logic [ENTRIES-1:0] occasion_clear_product;
-  logic [ENTRIES-1:0] occasion_clear_read;
-  logic [ENTRIES-1:0] restart;
+  logic [2:0][ENTRIES-1:0] occasion_clear_delay;
+  logic [ENTRIES-1:0]      restart;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      occasion_clear_product <= '0;
-      occasion_clear_read <= '0;
+      occasion_clear_delay <= '0;
     end else begin
-      occasion_clear_product <= occasion_clear;
-      occasion_clear_read <= occasion_clear_product;
+      occasion_clear_delay <= {occasion_clear_delay[1:0], occasion_clear};
     end
   end
 
-  assign restart = occasion_clear_read | {ENTRIES{!reset_n}};
+  assign restart = occasion_clear_delay[2] | {ENTRIES{!reset_n}};
 
   // update streams
-  logic [1:0]              product_valid;
-  logic [1:0][5:0]         product_entry;
   logic [1:0]              read_valid;
   logic [1:0][5:0]         read_entry;
   logic [1:0][127:0]       read_sums;
@@ -113,12 +124,11 @@ module bre_regfile #(
 
   for (genvar stream = 0; stream < 2; stream++) begin : stream_slice
     logic                  product_clock;
-    logic [5:0]            product_entry_value;
+    logic                  product_valid;
+    logic [5:0]            product_entry;
     logic [3:0]            product_shift;
     logic [47:0]           product_estimate;
     logic [47:0]           product_previous;
-    logic [3:0][24:0]      lag;
-    logic                  read_clock;
     logic [5:0]            read_entry_value;
     logic [3:0]            read_shift;
     logic [3:0][24:0]      read_lag;
@@ -126,14 +136,14 @@ module bre_regfile #(
     logic [ENTRIES-1:0]    read_select;
     logic                  read_restart;
     logic [1:0]            forward;
+    logic [127:0]          operand;
     logic                  add_clock;
     logic [5:0]            add_entry_value;
     logic [3:0][24:0]      add_increment;
-    logic [127:0]          operand;
     logic [127:0]          add_operand;
     logic [3:0]            field_saturated;
 
-    // lag products
+    // estimate and previous estimate
     bre_clock_gate u_product_gate (
       .clock(clock),
       .enable(update_valid[stream]),
@@ -142,7 +152,7 @@ module bre_regfile #(
     );
 
     always_ff @(posedge product_clock) begin
-      product_entry_value <= update_entry[stream];
+      product_entry <= update_entry[stream];
       product_shift <= update_product_shift[stream];
       product_estimate <= update_estimate[stream];
       product_previous <= previous_read[stream];
@@ -150,40 +160,27 @@ module bre_regfile #(
 
     always_ff @(posedge clock) begin
       if (!reset_n) begin
-        product_valid[stream] <= 1'b0;
+        product_valid <= 1'b0;
       end else begin
-        product_valid[stream] <= update_valid[stream] && previous_hit[stream];
+        product_valid <= update_valid[stream] && previous_hit[stream];
       end
     end
 
-    assign product_entry[stream] = product_entry_value;
-
+    // lag products
     bre_regfile_lag u_lag (
+      .clock(clock),
+      .reset_n(reset_n),
+      .scan_en(scan_en),
+      .start_valid(product_valid),
+      .start_entry(product_entry),
+      .start_shift(product_shift),
       .estimate(product_estimate),
       .previous(product_previous),
-      .lag(lag)
+      .lag_valid(read_valid[stream]),
+      .lag_entry(read_entry_value),
+      .lag_shift(read_shift),
+      .lag(read_lag)
     );
-
-    bre_clock_gate u_read_gate (
-      .clock(clock),
-      .enable(product_valid[stream]),
-      .test_enable(scan_en),
-      .gated_clock(read_clock)
-    );
-
-    always_ff @(posedge read_clock) begin
-      read_entry_value <= product_entry_value;
-      read_shift <= product_shift;
-      read_lag <= lag;
-    end
-
-    always_ff @(posedge clock) begin
-      if (!reset_n) begin
-        read_valid[stream] <= 1'b0;
-      end else begin
-        read_valid[stream] <= product_valid[stream];
-      end
-    end
 
     assign read_entry[stream] = read_entry_value;
 
@@ -320,28 +317,35 @@ module bre_regfile #(
     report_read_saturated <= report_saturated_read;
   end
 
-  // a report read never meets an update of the same entry in flight
+  // a report read never meets an update of the same entry presented in the last
+  // UPDATE_LATENCY - 1 cycles or in the same cycle
+  logic [UPDATE_LATENCY-2:0][1:0]      recent_valid;
+  logic [UPDATE_LATENCY-2:0][1:0][5:0] recent_entry;
   logic [UPDATE_LATENCY-1:0][1:0]      pending_valid;
   logic [UPDATE_LATENCY-1:0][1:0][5:0] pending_entry;
-  logic                                report_conflict;
+  logic [UPDATE_LATENCY-1:0][1:0]      conflict;
 
-  assign pending_valid = {add_valid, read_valid, product_valid, update_valid};
-  assign pending_entry = {add_entry, read_entry, product_entry, update_entry};
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      recent_valid <= '0;
+    end else begin
+      recent_valid <= {recent_valid[UPDATE_LATENCY-3:0], update_valid};
+    end
+    recent_entry <= {recent_entry[UPDATE_LATENCY-3:0], update_entry};
+  end
 
-  always_comb begin
-    report_conflict = 1'b0;
-    for (int stage = 0; stage < UPDATE_LATENCY; stage++) begin
-      for (int stream = 0; stream < 2; stream++) begin
-        if (pending_valid[stage][stream] && pending_entry[stage][stream] == report_read_entry) begin
-          report_conflict = 1'b1;
-        end
-      end
+  assign pending_valid = {recent_valid, update_valid};
+  assign pending_entry = {recent_entry, update_entry};
+
+  for (genvar age = 0; age < UPDATE_LATENCY; age++) begin : age_slice
+    for (genvar stream = 0; stream < 2; stream++) begin : stream_check
+      assign conflict[age][stream] = pending_valid[age][stream] && pending_entry[age][stream] == report_read_entry;
     end
   end
 
   always_ff @(posedge clock) begin
     if (reset_n && report_read_valid) begin
-      assert (!report_conflict);
+      assert (conflict == '0);
     end
   end
 

@@ -1,5 +1,5 @@
 module bre_sinr #(
-  localparam int SINR_LATENCY = 7
+  localparam int SINR_LATENCY = 8
 ) (
   input  logic          clock,
   input  logic          reset_n,
@@ -67,8 +67,10 @@ module bre_sinr #(
     end
   endfunction
 
+  // a report's covariance passes once through pair stages 1 to 5, two cycles after its start,
+  // when no pair can be there. Both self terms are then R00 R11, so it leaves as 2 d.
   logic [SINR_LATENCY-1:0] stage_valid;
-  logic [5:0]              report_phase;
+  logic [6:0]              report_phase;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -76,7 +78,7 @@ module bre_sinr #(
       report_phase <= '0;
     end else begin
       stage_valid <= {stage_valid[SINR_LATENCY-2:0], pair_valid};
-      report_phase <= {report_phase[4:0], report_start};
+      report_phase <= {report_phase[5:0], report_start};
     end
   end
 
@@ -117,10 +119,13 @@ module bre_sinr #(
     .logarithm(count_log)
   );
 
+  // the next report can start before this one's determinant is done, so the terms taken from
+  // the captured covariance are kept here, two cycles after the start
+  logic        scaled_clock;
+  logic [63:0] scaled;
+  logic [63:0] covariance_scaled;
   logic [17:0] scale_term;
   logic        count_usable;
-  logic        scaled_clock;
-  logic [63:0] covariance_scaled;
   logic [15:0] r00;
   logic [15:0] r11;
   logic [15:0] r01_real;
@@ -133,10 +138,8 @@ module bre_sinr #(
     .gated_clock(scaled_clock)
   );
 
-  // the next report's start can arrive before this report's determinant is ready, so the
-  // terms taken from the captured covariance are kept here, two cycles after the start
   always_ff @(posedge scaled_clock) begin
-    covariance_scaled <= block_scale(covariance, covariance_shift);
+    covariance_scaled <= scaled;
     scale_term <= 18'(count_log) - {7'd0, covariance_shift, 6'd0} - {8'd0, product_shift, 6'd0} - {8'd0, sample_shift, 7'd0};
     count_usable <= count_nonzero;
   end
@@ -171,7 +174,7 @@ module bre_sinr #(
     stage0_tag <= {pair_saturated, pair_panel, pair_id, pair_entry};
   end
 
-  // stage 1: scale the sums, leading one of s
+  // stage 1: scale the sums, or the covariance, leading one of s
   logic        stage1_clock;
   logic [63:0] stage1_scaled;
   logic        stage1_energy_negative;
@@ -181,15 +184,17 @@ module bre_sinr #(
   logic        energy_nonzero;
   logic [10:0] energy_log;
 
+  assign scaled = report_phase[1] ? block_scale(covariance, covariance_shift) : block_scale(stage0_sums, stage0_shift);
+
   bre_clock_gate u_stage1_gate (
     .clock(clock),
-    .enable(stage_valid[0]),
+    .enable(stage_valid[0] || report_phase[1]),
     .test_enable(scan_en),
     .gated_clock(stage1_clock)
   );
 
   always_ff @(posedge stage1_clock) begin
-    stage1_scaled <= block_scale(stage0_sums, stage0_shift);
+    stage1_scaled <= scaled;
     stage1_energy_negative <= stage0_energy[32];
     stage1_rsrp_term <= stage0_rsrp_term;
     stage1_sinr_term <= stage0_sinr_term + {7'd0, stage0_shift, 6'd0};
@@ -205,178 +210,166 @@ module bre_sinr #(
     .logarithm(energy_log)
   );
 
-  // stage 2: shared multipliers, pair products or once per report the determinant's products
-  logic               stage2_clock;
-  logic               determinant_mode;
-  logic [3:0][15:0]   multiplier_a;
-  logic [3:0][15:0]   multiplier_b;
-  logic [3:0][31:0]   stage2_products;
-  logic [17:0]        stage2_rsrp;
-  logic               stage2_rsrp_valid;
-  logic [17:0]        stage2_sinr_term;
-  logic [14:0]        stage2_tag;
+  // stage 2: shared multipliers, each 16x16 product as two 16x8 products
+  logic                  stage2_clock;
+  logic [3:0][15:0]      multiplier_a;
+  logic [3:0][15:0]      multiplier_b;
+  logic [3:0][1:0][23:0] partial;
+  logic [3:0][1:0][23:0] stage2_partial;
+  logic [17:0]           stage2_rsrp;
+  logic                  stage2_rsrp_valid;
+  logic [17:0]           stage2_sinr_term;
+  logic [14:0]           stage2_tag;
 
-  assign determinant_mode = report_phase[2];
-
-  assign multiplier_a[0] = r11;
-  assign multiplier_b[0] = determinant_mode ? r00 : stage1_scaled[15:0];
-  assign multiplier_a[1] = determinant_mode ? r01_real : r00;
-  assign multiplier_b[1] = determinant_mode ? r01_real : stage1_scaled[31:16];
-  assign multiplier_a[2] = determinant_mode ? r01_imag : r01_real;
-  assign multiplier_b[2] = determinant_mode ? r01_imag : stage1_scaled[47:32];
-  assign multiplier_a[3] = r01_imag;
-  assign multiplier_b[3] = stage1_scaled[63:48];
+  assign multiplier_a = {r01_imag, r01_real, r00, r11};
+  assign multiplier_b = stage1_scaled;
 
   bre_clock_gate u_stage2_gate (
     .clock(clock),
-    .enable(stage_valid[1] || determinant_mode),
+    .enable(stage_valid[1] || report_phase[2]),
     .test_enable(scan_en),
     .gated_clock(stage2_clock)
   );
 
+  for (genvar i = 0; i < 4; i++) begin : multiplier_slice
+    assign partial[i][0] = 24'($signed(multiplier_a[i]) * $signed({1'b0, multiplier_b[i][7:0]}));
+    assign partial[i][1] = 24'($signed(multiplier_a[i]) * $signed(multiplier_b[i][15:8]));
+  end
+
   always_ff @(posedge stage2_clock) begin
-    for (int i = 0; i < 4; i++) begin
-      stage2_products[i] <= 32'($signed(multiplier_a[i]) * $signed(multiplier_b[i]));
-    end
+    stage2_partial <= partial;
     stage2_rsrp <= 18'(energy_log) + stage1_rsrp_term;
     stage2_rsrp_valid <= energy_nonzero && !stage1_energy_negative;
     stage2_sinr_term <= stage1_sinr_term;
     stage2_tag <= stage1_tag;
   end
 
-  // determinant, once per report
-  logic        determinant_clock;
-  logic [32:0] determinant;
-  logic        determinant_nonzero;
-  logic [10:0] determinant_log;
-  logic [17:0] report_term;
-  logic        report_usable;
-
-  bre_clock_gate u_determinant_gate (
-    .clock(clock),
-    .enable(report_phase[3]),
-    .test_enable(scan_en),
-    .gated_clock(determinant_clock)
-  );
-
-  always_ff @(posedge determinant_clock) begin
-    determinant <= 33'($signed(stage2_products[0])) - 33'($signed(stage2_products[1])) - 33'($signed(stage2_products[2]));
-  end
-
-  bre_log2 #(
-    .WIDTH(32)
-  ) u_determinant_log (
-    .clock(clock),
-    .value(determinant[31:0]),
-    .nonzero(determinant_nonzero),
-    .logarithm(determinant_log)
-  );
-
-  // L(N) - L(d) - 64 sr - 64 ship - 128 shi
-  always_ff @(posedge clock) begin
-    if (report_phase[5]) begin
-      report_term <= scale_term - 18'(determinant_log);
-      report_usable <= count_usable && determinant_nonzero && !determinant[32];
-    end
-  end
-
-  // stage 3: q, clamp RSRP
+  // stage 3: R11 A0 + R00 A1 and R01r Xr + R01i Xi, or 2 R00 R11 and |R01|^2; clamp RSRP
   logic        stage3_clock;
-  logic [33:0] stage3_form;
+  logic [32:0] stage3_self;
+  logic [32:0] stage3_cross;
   logic [15:0] stage3_rsrp;
   logic [17:0] stage3_sinr_term;
   logic [14:0] stage3_tag;
 
   bre_clock_gate u_stage3_gate (
     .clock(clock),
-    .enable(stage_valid[2]),
+    .enable(stage_valid[2] || report_phase[3]),
     .test_enable(scan_en),
     .gated_clock(stage3_clock)
   );
 
-  logic [33:0] self_terms;
-  logic [32:0] cross_terms;
-
-  assign self_terms = 34'($signed(stage2_products[0])) + 34'($signed(stage2_products[1]));
-  assign cross_terms = 33'($signed(stage2_products[2])) + 33'($signed(stage2_products[3]));
-
   always_ff @(posedge stage3_clock) begin
-    stage3_form <= self_terms - {cross_terms, 1'b0};
+    stage3_self <= 33'($signed(stage2_partial[0][0])) + 33'($signed(stage2_partial[1][0]))
+                 + (33'($signed(stage2_partial[0][1])) <<< 8) + (33'($signed(stage2_partial[1][1])) <<< 8);
+    stage3_cross <= 33'($signed(stage2_partial[2][0])) + 33'($signed(stage2_partial[3][0]))
+                  + (33'($signed(stage2_partial[2][1])) <<< 8) + (33'($signed(stage2_partial[3][1])) <<< 8);
     stage3_rsrp <= stage2_rsrp_valid ? clamp16(stage2_rsrp) : VALUE_INVALID;
     stage3_sinr_term <= stage2_sinr_term;
     stage3_tag <= stage2_tag;
   end
 
-  // stage 4: leading one of q, report terms
+  // stage 4: q = self - 2 cross, or 2 d
   logic        stage4_clock;
-  logic        stage4_form_negative;
+  logic [33:0] stage4_form;
   logic [15:0] stage4_rsrp;
   logic [17:0] stage4_sinr_term;
-  logic        stage4_report_usable;
   logic [14:0] stage4_tag;
-  logic        form_nonzero;
-  logic [11:0] form_log;
 
   bre_clock_gate u_stage4_gate (
     .clock(clock),
-    .enable(stage_valid[3]),
+    .enable(stage_valid[3] || report_phase[4]),
     .test_enable(scan_en),
     .gated_clock(stage4_clock)
   );
 
   always_ff @(posedge stage4_clock) begin
-    stage4_form_negative <= stage3_form[33];
+    stage4_form <= 34'($signed(stage3_self)) - {stage3_cross, 1'b0};
     stage4_rsrp <= stage3_rsrp;
-    stage4_sinr_term <= stage3_sinr_term + report_term;
-    stage4_report_usable <= report_usable;
+    stage4_sinr_term <= stage3_sinr_term;
     stage4_tag <= stage3_tag;
   end
 
-  bre_log2 #(
-    .WIDTH(33)
-  ) u_form_log (
-    .clock(stage4_clock),
-    .value(stage3_form[32:0]),
-    .nonzero(form_nonzero),
-    .logarithm(form_log)
-  );
-
-  // stage 5: L(q) and all terms
+  // stage 5: leading one of q or 2 d, report terms
   logic        stage5_clock;
-  logic [17:0] stage5_sinr;
-  logic        stage5_sinr_valid;
+  logic        stage5_form_negative;
   logic [15:0] stage5_rsrp;
+  logic [17:0] stage5_sinr_term;
+  logic        stage5_report_usable;
   logic [14:0] stage5_tag;
+  logic        form_nonzero;
+  logic [11:0] form_log;
+  logic [17:0] report_term;
+  logic        report_usable;
 
   bre_clock_gate u_stage5_gate (
     .clock(clock),
-    .enable(stage_valid[4]),
+    .enable(stage_valid[4] || report_phase[5]),
     .test_enable(scan_en),
     .gated_clock(stage5_clock)
   );
 
   always_ff @(posedge stage5_clock) begin
-    stage5_sinr <= 18'(form_log) + stage4_sinr_term;
-    stage5_sinr_valid <= form_nonzero && !stage4_form_negative && stage4_report_usable;
+    stage5_form_negative <= stage4_form[33];
     stage5_rsrp <= stage4_rsrp;
+    stage5_sinr_term <= stage4_sinr_term + report_term;
+    stage5_report_usable <= report_usable;
     stage5_tag <= stage4_tag;
   end
 
-  // stage 6: clamp SINR, results
+  bre_log2 #(
+    .WIDTH(33)
+  ) u_form_log (
+    .clock(stage5_clock),
+    .value(stage4_form[32:0]),
+    .nonzero(form_nonzero),
+    .logarithm(form_log)
+  );
+
+  // L(N) - L(d) - 64 sr - 64 ship - 128 shi, where L(2 d) = L(d) + 64
+  always_ff @(posedge clock) begin
+    if (report_phase[6]) begin
+      report_term <= scale_term - 18'(form_log) + 18'd64;
+      report_usable <= count_usable && form_nonzero && !stage5_form_negative;
+    end
+  end
+
+  // stage 6: L(q) and all terms
+  logic        stage6_clock;
+  logic [17:0] stage6_sinr;
+  logic        stage6_sinr_valid;
+  logic [15:0] stage6_rsrp;
+  logic [14:0] stage6_tag;
+
+  bre_clock_gate u_stage6_gate (
+    .clock(clock),
+    .enable(stage_valid[5]),
+    .test_enable(scan_en),
+    .gated_clock(stage6_clock)
+  );
+
+  always_ff @(posedge stage6_clock) begin
+    stage6_sinr <= 18'(form_log) + stage5_sinr_term;
+    stage6_sinr_valid <= form_nonzero && !stage5_form_negative && stage5_report_usable;
+    stage6_rsrp <= stage5_rsrp;
+    stage6_tag <= stage5_tag;
+  end
+
+  // stage 7: clamp SINR, results
   logic result_clock;
 
   bre_clock_gate u_result_gate (
     .clock(clock),
-    .enable(stage_valid[5]),
+    .enable(stage_valid[6]),
     .test_enable(scan_en),
     .gated_clock(result_clock)
   );
 
   always_ff @(posedge result_clock) begin
-    result_sinr <= stage5_sinr_valid ? clamp16(stage5_sinr) : VALUE_INVALID;
-    result_sinr_invalid <= !stage5_sinr_valid;
-    result_rsrp <= stage5_rsrp;
-    {result_saturated, result_panel, result_pair_id, result_entry} <= stage5_tag;
+    result_sinr <= stage6_sinr_valid ? clamp16(stage6_sinr) : VALUE_INVALID;
+    result_sinr_invalid <= !stage6_sinr_valid;
+    result_rsrp <= stage6_rsrp;
+    {result_saturated, result_panel, result_pair_id, result_entry} <= stage6_tag;
   end
 
   assign result_valid = stage_valid[SINR_LATENCY-1];

@@ -25,7 +25,7 @@ module sharpbill_bre #(
 );
 
   // cycles from an update at the register file's input until a report read sees it
-  localparam int UPDATE_LATENCY = 4;
+  localparam int UPDATE_LATENCY = 5;
 
   logic                    reset_n;
   logic                    input_tready;
