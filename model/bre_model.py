@@ -10,6 +10,8 @@ SUBCARRIERS = 4096
 CAPTURE_DEPTH = 1024
 CAPTURE_PACKET_RES = 31
 REPORT_RANKS = 4
+KEPT_ENTRIES = 2
+USED_IMR_SAMPLES = 2
 SAMPLE_COUNT_LIMIT = 65535
 PANEL_PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
 MEAN_FACTORS = (65536, 32768, 21845, 16384)
@@ -449,7 +451,7 @@ class BeamReportEngine:
         claims = [packet.pilot_owners.get(4 * packet.beat + j, []) for j in range(4)]
 
         owners = [claim[0] for claim in claims if claim]
-        kept = sorted(owners)[:2]
+        kept = sorted(owners)[:KEPT_ENTRIES]
         pilots = {}
         for claim in claims:
             for number in claim:
@@ -463,7 +465,7 @@ class BeamReportEngine:
             if claim and claim[0] in kept:
                 self.update_entry(self.entries[claim[0]], words[j], pilots[claim[0]])
                 measured.append(words[j])
-            elif not claim and 4 * packet.beat + j in packet.imr:
+            elif not claim and 4 * packet.beat + j in packet.imr and len(imr_words) < USED_IMR_SAMPLES:
                 imr_words.append(words[j])
                 measured.append(words[j])
         if imr_words:

@@ -10,6 +10,7 @@ from dataclasses import dataclass
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from bre_model import (
+    CAPTURE_DEPTH,
     KIND_REPORT,
     RSRP_CODE_FACTOR,
     BeamReportEngine,
@@ -863,7 +864,9 @@ def case_capture():
     writer = CaseWriter("capture")
     wide = Resource(0, csi_rs_seed(9, 0, 40), 0, 0, 792, 0b111)
     narrow = [Resource(1 + n, csi_rs_seed(9, 0, 41 + n), 1 + n, 2 * n, 198, 1) for n in range(2)]
-    records = [control_record(imr_first=0, imr_count=3168, imr_symbols=0b010)] + wide.records()
+    # beat 0 of symbol 1 measures its pilot alone and every later beat three REs, so the first 342 beats
+    # fill the capture exactly
+    records = [control_record(imr_first=4, imr_count=3164, imr_symbols=0b010)] + wide.records()
     writer.configuration(0, records)
     records = [control_record(imr_first=1, imr_count=400, imr_symbols=1)]
     for resource in narrow:
@@ -908,11 +911,14 @@ def case_capture():
     writer.ready(0)
     writer.sync()
 
-    # report on the stalled stream before a capture becomes ready
+    # report on the stalled stream before a full capture without overflow becomes ready
     writer.ready(100)
     writer.symbol(1, narrow_symbol(), last=True)
     writer.idle(2 * REPORT_BOUND)
-    writer.symbol(0, wide_symbol(1)[:1024], arm=True)
+    writer.symbol(0, wide_symbol(1)[:4 * 342], arm=True)
+    capture = writer.model.capture
+    require(len(capture.words) == CAPTURE_DEPTH and not capture.overflow,
+            f"capture: {len(capture.words)} REs captured, overflow {capture.overflow}, for a full capture")
     writer.idle(CAPTURE_MARGIN)
     writer.ready(0)
     writer.sync()

@@ -13,6 +13,7 @@ from bre_model import (
     SINR_CODE_FACTOR,
     BeamReportEngine,
     GoldSequence,
+    bits,
     gold_start,
     log2_fixed,
     mean_of_valid,
@@ -148,7 +149,7 @@ class Engine(unittest.TestCase):
         return beats
 
     # pilots y0 = 100 p, y1 = 100j p give estimates (200, 0) and (0, 200): A0 = A1 = 80000, Xi = -80000
-    # four IMR samples give R00 = R11 = 180000, N = 4; sa = 2, sr = 3, q = 9e8, d = 5.0625e8
+    # two of the four IMR samples are used: R00 = R11 = 90000, N = 2; sa = 2, sr = 2, q = 9e8, d = 5.0625e8
     def test_one_symbol_report(self):
         engine = BeamReportEngine()
         self.configure(engine)
@@ -156,7 +157,8 @@ class Engine(unittest.TestCase):
         for n, words in enumerate(beats):
             engine.beat(pack_beat(words), 0x06 if n == 0 else 0, n == len(beats) - 1)
         assert engine.entries[0].sums == [80000, 80000, 0, -80000]
-        assert engine.carriers[0].covariance == [180000, 180000, 0, 0]
+        assert engine.carriers[0].covariance == [90000, 90000, 0, 0]
+        assert engine.carriers[0].samples == 2
         output = engine.take_output()
         assert [beat[0] for beat in output] == [1] * 5
         assert [beat[1] for beat in output] == [False] * 4 + [True]
@@ -179,16 +181,40 @@ class Engine(unittest.TestCase):
 
     def test_capture_packets(self):
         engine = BeamReportEngine()
-        engine.beat(pack_beat([control_record(imr_count=40, imr_symbols=1), 0, 0, 0]), 0x03, True)
-        for n in range(10):
+        engine.beat(pack_beat([control_record(imr_count=80, imr_symbols=1), 0, 0, 0]), 0x03, True)
+        for n in range(20):
             words = [4 * n + j + 1 for j in range(4)]
-            engine.beat(pack_beat(words), 0x42 if n == 0 else 0, n == 9)
+            engine.beat(pack_beat(words), 0x42 if n == 0 else 0, n == 19)
         output = engine.take_output()
         assert [beat[0] for beat in output] == [2] * 42
         assert output[0][2] == 40 << 3 | 31 << 26
         assert output[32][2] == 40 << 3 | 31 << 16 | 9 << 26
-        assert [beat[2] for beat in output[1:32] + output[33:]] == list(range(1, 41))
+        used = [4 * n + j + 1 for n in range(20) for j in range(2)]
+        assert [beat[2] for beat in output[1:32] + output[33:]] == used
         assert [n for n, beat in enumerate(output) if beat[1]] == [31, 41]
+
+    # beat 0 has IMR samples 1, 2, 3, 4 on I0; beat 1 a pilot in RE 0 and IMR samples 3, 4, 100
+    def test_used_imr_samples(self):
+        engine = BeamReportEngine()
+        records = [
+            control_record(imr_first=0, imr_count=8, imr_symbols=1),
+            map_record(0, first=4, step=4, count=1, symbols=1),
+            sequence_record(0, 162, 5),
+            offsets_record(0, 0, 0),
+        ]
+        engine.beat(pack_beat(records), 0x03, True)
+        beats = [[1, 2, 3, 4], [50, 3, 4, 100]]
+        for n, words in enumerate(beats):
+            engine.beat(pack_beat(words), 0x46 if n == 0 else 0, n == len(beats) - 1)
+        carrier = engine.carriers[0]
+        assert carrier.covariance == [1 + 4 + 9 + 16, 0, 0, 0]
+        assert carrier.samples == 4
+        assert not carrier.cmr_excess
+        output = engine.take_output()
+        assert [beat[0] for beat in output] == [2] * 6 + [1] * 5
+        assert output[0][2] == 5 << 3 | 5 << 26
+        assert [beat[2] for beat in output[1:6]] == [1, 2, 50, 3, 4]
+        assert not bits(output[6][2], 22, 2)
 
 
 if __name__ == "__main__":
