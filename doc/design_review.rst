@@ -92,8 +92,8 @@ First review
    * - DR-11
      - About 64 clock gates below a hand-built trunk left gated branches unbalanced (84 ps of skew).
      - high
-     - The tree builder balances the gated branches; the register file is gated in groups of four
-       entries.
+     - The tree builder balances the gated branches itself; no hand-built trunk stands above the
+       gates. The register file gates each entry of each bank, 72 gates at 24 entries.
      - post-tree skew in runs/, still open
    * - DR-12
      - The lanes' 32 multipliers were underestimated, so the block was nearer 55,000 to 60,000 cells.

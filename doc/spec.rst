@@ -133,8 +133,9 @@ synchronizer, because ASAP7 scan flip-flops have no asynchronous reset. ``s_axis
 ``m_axis_rpt_tvalid`` are ANDed with ``core_rst_n``, so no transfer is taken or offered from the moment
 reset is asserted (DR-9). In ``test_mode`` the synchronizer is bypassed and the tester controls reset.
 
-Clock gates are ICG cells behind a wrapper, with their test enable on ``scan_en``. The register file
-is gated in groups of entries. Flip-flops are SDFH scan flip-flops with only a QN output, so chains
+Clock gates are ICG cells behind a wrapper, with their test enable on ``scan_en``. Each register-file
+entry has its own gate in each bank, so that no entry needs a hold multiplexer, and the tree builder
+balances the gated branches. Flip-flops are SDFH scan flip-flops with only a QN output, so chains
 invert. Sixteen chains of about 560 flip-flops are stitched by placement, with ``scan_in`` and
 ``scan_out`` on the south edge; shift runs at 100 MHz in the ``shift`` mode. No chain ends on the
 synchronizer's first stage, which is not scanned.

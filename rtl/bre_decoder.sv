@@ -184,6 +184,16 @@ module bre_decoder #(
     end
   end
 
+  function automatic logic [3:0] lowest_two(input logic [3:0] samples);
+    logic [1:0] seen;
+
+    seen = 2'd0;
+    for (int j = 0; j < 4; j++) begin
+      lowest_two[j] = samples[j] && seen < 2'd2;
+      seen = seen + 2'(samples[j]);
+    end
+  endfunction
+
   // the two lowest owners are kept, the lower on stream 0
   always_comb begin
     logic [1:0] rank;
@@ -219,7 +229,7 @@ module bre_decoder #(
       decode_excess <= 1'b0;
     end else begin
       decode_kept <= kept_next;
-      decode_imr <= owner_imr;
+      decode_imr <= lowest_two(owner_imr);
       decode_excess <= excess_next;
     end
   end

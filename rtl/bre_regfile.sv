@@ -19,7 +19,7 @@ module bre_regfile #(
 );
 
   // a report read sees every update presented this many cycles earlier or before
-  localparam int UPDATE_LATENCY = 5;
+  localparam int UPDATE_LATENCY = 4;
 
   // the upper seven bits take only a carry or a borrow, so their results are prepared beside
   // the low 25-bit add and its carry selects one, which keeps the loop short
@@ -49,19 +49,23 @@ module bre_regfile #(
     saturating_add = {above || below, high, (low[24:0] | {25{above}}) & ~{25{below}}};
   endfunction
 
-  // previous estimate and valid bit are read and written in the update's first cycle, so pilots
+  function automatic logic [ENTRIES-1:0] decode(input logic [5:0] entry);
+    for (int i = 0; i < ENTRIES; i++) begin
+      decode[i] = entry == 6'(i);
+    end
+  endfunction
+
+  // previous estimates, read and written in the cycle that an update is presented, so pilots
   // of one entry in consecutive beats need no forwarding here
-  logic [1:0][ENTRIES-1:0] previous_write;
+  logic [1:0][ENTRIES-1:0] update_select;
   logic [1:0][47:0]        previous_read;
   logic [ENTRIES-1:0]      previous_valid;
   logic [ENTRIES-1:0]      previous_usable;
-  logic [1:0]              previous_hit;
+  logic [1:0]              sums_start;
+  logic [1:0]              sums_restart;
 
-  for (genvar stream = 0; stream < 2; stream++) begin : previous_decode
-    for (genvar entry = 0; entry < ENTRIES; entry++) begin : entry_slice
-      assign previous_write[stream][entry] = update_valid[stream] && update_entry[stream] == 6'(entry);
-    end
-  end
+  assign update_select[0] = decode(update_entry[0]) & {ENTRIES{update_valid[0]}};
+  assign update_select[1] = decode(update_entry[1]) & {ENTRIES{update_valid[1]}};
 
   bre_regfile_bank #(
     .ENTRIES(ENTRIES),
@@ -70,10 +74,9 @@ module bre_regfile #(
   ) u_previous (
     .clock(clock),
     .scan_en(scan_en),
-    .clear('0),
-    .write_enable(previous_write),
+    .write_select(update_select),
     .write_data(update_estimate),
-    .read_entry(update_entry),
+    .read_select(update_select),
     .read_data(previous_read)
   );
 
@@ -83,137 +86,102 @@ module bre_regfile #(
     if (!reset_n) begin
       previous_valid <= '0;
     end else begin
-      previous_valid <= previous_usable | previous_write[0] | previous_write[1];
+      previous_valid <= previous_usable | update_select[0] | update_select[1];
     end
   end
 
-  always_comb begin
-    previous_hit = '0;
-    for (int stream = 0; stream < 2; stream++) begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (update_entry[stream] == 6'(entry) && previous_usable[entry]) begin
-          previous_hit[stream] = 1'b1;
-        end
-      end
-    end
-  end
+  // an entry restarted by occasion_clear is fresh until its first sum update, which adds to
+  // zero. Updates of the old occasion still in flight may write the entry after the restart,
+  // so a fresh entry reads as zero on the report port and the first update ignores its data.
+  logic [ENTRIES-1:0]      fresh;
+  logic [ENTRIES-1:0]      restarted;
 
-  // occasion clears travel with the updates presented in the same cycle
-  logic [2:0][ENTRIES-1:0] occasion_clear_delay;
-  logic [ENTRIES-1:0]      restart;
+  assign restarted = fresh | occasion_clear;
+
+  for (genvar stream = 0; stream < 2; stream++) begin : start_slice
+    assign sums_start[stream] = |(update_select[stream] & previous_usable);
+    assign sums_restart[stream] = |(update_select[stream] & restarted);
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      occasion_clear_delay <= '0;
+      fresh <= '1;
     end else begin
-      occasion_clear_delay <= {occasion_clear_delay[1:0], occasion_clear};
+      fresh <= restarted & ~(update_select[0] & {ENTRIES{sums_start[0]}}) & ~(update_select[1] & {ENTRIES{sums_start[1]}});
     end
   end
 
-  assign restart = occasion_clear_delay[2] | {ENTRIES{!reset_n}};
-
   // update streams
-  logic [1:0]              read_valid;
-  logic [1:0][5:0]         read_entry;
+  logic [1:0][ENTRIES-1:0] read_select;
   logic [1:0][127:0]       read_sums;
   logic [1:0]              add_valid;
   logic [1:0][5:0]         add_entry;
+  logic [1:0]              add_restart;
   logic [1:0][127:0]       add_result;
   logic [1:0]              add_saturated;
-  logic [1:0][ENTRIES-1:0] sums_write;
+  logic [1:0][ENTRIES-1:0] write_select;
 
   for (genvar stream = 0; stream < 2; stream++) begin : stream_slice
-    logic                  product_clock;
-    logic                  product_valid;
-    logic [5:0]            product_entry;
-    logic [3:0]            product_shift;
-    logic [47:0]           product_estimate;
-    logic [47:0]           product_previous;
-    logic [5:0]            read_entry_value;
-    logic [3:0]            read_shift;
-    logic [3:0][24:0]      read_lag;
-    logic [3:0][24:0]      increment;
-    logic [ENTRIES-1:0]    read_select;
-    logic                  read_restart;
-    logic [1:0]            forward;
-    logic [127:0]          operand;
-    logic                  add_clock;
-    logic [5:0]            add_entry_value;
-    logic [3:0][24:0]      add_increment;
-    logic [127:0]          add_operand;
-    logic [3:0]            field_saturated;
-
-    // estimate and previous estimate
-    bre_clock_gate u_product_gate (
-      .clock(clock),
-      .enable(update_valid[stream]),
-      .test_enable(scan_en),
-      .gated_clock(product_clock)
-    );
-
-    always_ff @(posedge product_clock) begin
-      product_entry <= update_entry[stream];
-      product_shift <= update_product_shift[stream];
-      product_estimate <= update_estimate[stream];
-      product_previous <= previous_read[stream];
-    end
-
-    always_ff @(posedge clock) begin
-      if (!reset_n) begin
-        product_valid <= 1'b0;
-      end else begin
-        product_valid <= update_valid[stream] && previous_hit[stream];
-      end
-    end
+    logic             lag_valid;
+    logic [5:0]       lag_entry;
+    logic [3:0]       lag_shift;
+    logic             lag_restart;
+    logic [3:0][24:0] lag;
+    logic [3:0][24:0] increment;
+    logic [1:0]       forward;
+    logic [127:0]     operand;
+    logic             add_clock;
+    logic [5:0]       add_entry_value;
+    logic             add_restart_value;
+    logic [3:0][24:0] add_increment;
+    logic [127:0]     add_operand;
+    logic [3:0]       field_saturated;
 
     // lag products
     bre_regfile_lag u_lag (
       .clock(clock),
       .reset_n(reset_n),
       .scan_en(scan_en),
-      .start_valid(product_valid),
-      .start_entry(product_entry),
-      .start_shift(product_shift),
-      .estimate(product_estimate),
-      .previous(product_previous),
-      .lag_valid(read_valid[stream]),
-      .lag_entry(read_entry_value),
-      .lag_shift(read_shift),
-      .lag(read_lag)
+      .start_valid(sums_start[stream]),
+      .start_entry(update_entry[stream]),
+      .start_shift(update_product_shift[stream]),
+      .start_restart(sums_restart[stream]),
+      .estimate(update_estimate[stream]),
+      .previous(previous_read[stream]),
+      .lag_valid(lag_valid),
+      .lag_entry(lag_entry),
+      .lag_shift(lag_shift),
+      .lag_restart(lag_restart),
+      .lag(lag)
     );
 
-    assign read_entry[stream] = read_entry_value;
-
     // entry read, product shift and forwarding select
+    assign read_select[stream] = decode(lag_entry) & {ENTRIES{!lag_restart && forward == 2'b00}};
+
     for (genvar field = 0; field < 4; field++) begin : field_shift
-      assign increment[field] = 25'($signed(read_lag[field]) >>> read_shift);
+      assign increment[field] = 25'($signed(lag[field]) >>> lag_shift);
     end
-
-    for (genvar entry = 0; entry < ENTRIES; entry++) begin : entry_slice
-      assign read_select[entry] = read_entry_value == 6'(entry);
-    end
-
-    assign read_restart = |(read_select & restart);
 
     for (genvar source = 0; source < 2; source++) begin : forward_slice
-      assign forward[source] = add_valid[source] && add_entry[source] == read_entry_value && !read_restart;
+      assign forward[source] = add_valid[source] && add_entry[source] == lag_entry;
     end
 
     // an entry written in this cycle by either stream is taken from the write data, and a
-    // restarted entry adds to zero
-    assign operand = ({128{!read_restart && forward == 2'b00}} & read_sums[stream])
-                   | ({128{forward[0]}} & add_result[0])
-                   | ({128{forward[1]}} & add_result[1]);
+    // restarted entry adds to zero; either one turns the bank read off
+    assign operand = read_sums[stream]
+                   | ({128{!lag_restart && forward[0]}} & add_result[0])
+                   | ({128{!lag_restart && forward[1]}} & add_result[1]);
 
     bre_clock_gate u_add_gate (
       .clock(clock),
-      .enable(read_valid[stream]),
+      .enable(lag_valid),
       .test_enable(scan_en),
       .gated_clock(add_clock)
     );
 
     always_ff @(posedge add_clock) begin
-      add_entry_value <= read_entry_value;
+      add_entry_value <= lag_entry;
+      add_restart_value <= lag_restart;
       add_increment <= increment;
       add_operand <= operand;
     end
@@ -222,11 +190,12 @@ module bre_regfile #(
       if (!reset_n) begin
         add_valid[stream] <= 1'b0;
       end else begin
-        add_valid[stream] <= read_valid[stream];
+        add_valid[stream] <= lag_valid;
       end
     end
 
     assign add_entry[stream] = add_entry_value;
+    assign add_restart[stream] = add_restart_value;
 
     // saturating add
     for (genvar field = 0; field < 4; field++) begin : field_add
@@ -235,18 +204,17 @@ module bre_regfile #(
     end
 
     assign add_saturated[stream] = |field_saturated;
-
-    for (genvar entry = 0; entry < ENTRIES; entry++) begin : write_slice
-      assign sums_write[stream][entry] = add_valid[stream] && add_entry_value == 6'(entry);
-    end
+    assign write_select[stream] = decode(add_entry[stream]) & {ENTRIES{add_valid[stream]}};
   end
 
   // sum banks: {A1, A0} and {Xi, Xr}
-  logic [2:0][5:0]  sums_read_entry;
-  logic [2:0][63:0] energy_read;
-  logic [2:0][63:0] cross_read;
+  logic [ENTRIES-1:0]          report_select;
+  logic [2:0][ENTRIES-1:0]     sums_read_select;
+  logic [2:0][63:0]            energy_read;
+  logic [2:0][63:0]            cross_read;
 
-  assign sums_read_entry = {report_read_entry, read_entry[1], read_entry[0]};
+  assign report_select = decode(report_read_entry) & ~fresh;
+  assign sums_read_select = {report_select, read_select[1], read_select[0]};
 
   bre_regfile_bank #(
     .ENTRIES(ENTRIES),
@@ -255,10 +223,9 @@ module bre_regfile #(
   ) u_energy (
     .clock(clock),
     .scan_en(scan_en),
-    .clear(restart),
-    .write_enable(sums_write),
+    .write_select(write_select),
     .write_data({add_result[1][63:0], add_result[0][63:0]}),
-    .read_entry(sums_read_entry),
+    .read_select(sums_read_select),
     .read_data(energy_read)
   );
 
@@ -269,41 +236,30 @@ module bre_regfile #(
   ) u_cross (
     .clock(clock),
     .scan_en(scan_en),
-    .clear(restart),
-    .write_enable(sums_write),
+    .write_select(write_select),
     .write_data({add_result[1][127:64], add_result[0][127:64]}),
-    .read_entry(sums_read_entry),
+    .read_select(sums_read_select),
     .read_data(cross_read)
   );
 
   assign read_sums[0] = {cross_read[0], energy_read[0]};
   assign read_sums[1] = {cross_read[1], energy_read[1]};
 
-  // accumulator saturated flags
+  // accumulator saturated flags, started again by the first update after a restart
   logic [ENTRIES-1:0] saturated;
 
-  always_ff @(posedge clock) begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (restart[entry]) begin
-        saturated[entry] <= 1'b0;
-      end else if ((sums_write[0][entry] && add_saturated[0]) || (sums_write[1][entry] && add_saturated[1])) begin
-        saturated[entry] <= 1'b1;
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : saturated_slice
+    always_ff @(posedge clock) begin
+      if (write_select[0][entry]) begin
+        saturated[entry] <= add_saturated[0] || (saturated[entry] && !add_restart[0]);
+      end else if (write_select[1][entry]) begin
+        saturated[entry] <= add_saturated[1] || (saturated[entry] && !add_restart[1]);
       end
     end
   end
 
   // report read port
   logic report_clock;
-  logic report_saturated_read;
-
-  always_comb begin
-    report_saturated_read = 1'b0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (report_read_entry == 6'(entry)) begin
-        report_saturated_read = saturated[entry];
-      end
-    end
-  end
 
   bre_clock_gate u_report_gate (
     .clock(clock),
@@ -314,7 +270,7 @@ module bre_regfile #(
 
   always_ff @(posedge report_clock) begin
     report_read_sums <= {cross_read[2], energy_read[2]};
-    report_read_saturated <= report_saturated_read;
+    report_read_saturated <= |(report_select & saturated);
   end
 
   // a report read never meets an update of the same entry presented in the last

@@ -6,86 +6,183 @@ module bre_regfile_lag (
   input  logic             start_valid,
   input  logic [5:0]       start_entry,
   input  logic [3:0]       start_shift,
+  input  logic             start_restart,
   input  logic [47:0]      estimate,
   input  logic [47:0]      previous,
 
   output logic             lag_valid,
   output logic [5:0]       lag_entry,
   output logic [3:0]       lag_shift,
+  output logic             lag_restart,
   output logic [3:0][24:0] lag
 );
 
-  // A0, A1, Xr as x0*y0 + x1*y1, and Xi as x0*y0 - x1*y1
-  logic [3:0][11:0] x0;
-  logic [3:0][11:0] y0;
-  logic [3:0][11:0] x1;
-  logic [3:0][11:0] y1;
+  // the products are summed modulo 2^25, which holds every lag product exactly
+  localparam int WIDTH = 25;
 
-  assign x0 = {estimate[23:12], estimate[11:0], estimate[35:24], estimate[11:0]};
-  assign y0 = {previous[35:24], previous[35:24], previous[35:24], previous[11:0]};
-  assign x1 = {estimate[11:0], estimate[23:12], estimate[47:36], estimate[23:12]};
-  assign y1 = {previous[47:36], previous[47:36], previous[47:36], previous[23:12]};
+  // each row's sign bit is inverted, which adds 2^12 at the row's weight to each of the twelve
+  // rows of two products; this constant takes them back
+  localparam logic [WIDTH-1:0] CORRECTION = WIDTH'(-((2**13 + 2**15 + 2**17 + 2**19 + 2**21 + 2**23)));
 
-  // stage 1: each 12x12 product is split into two 12x6 products, because a whole one and its
-  // sum do not fit the cycle
-  logic                   partial_clock;
-  logic                   partial_valid;
-  logic [5:0]             partial_entry;
-  logic [3:0]             partial_shift;
-  logic [3:0][3:0][17:0]  partial_next;
-  logic [3:0][3:0][17:0]  partial;
+  // flips the sign of every digit
+  localparam logic [17:0] NEGATE = 18'b100100100100100100;
 
-  for (genvar field = 0; field < 4; field++) begin : field_product
-    assign partial_next[field][0] = 18'($signed(x0[field]) * $signed({1'b0, y0[field][5:0]}));
-    assign partial_next[field][1] = 18'($signed(x0[field]) * $signed(y0[field][11:6]));
-    assign partial_next[field][2] = 18'($signed(x1[field]) * $signed({1'b0, y1[field][5:0]}));
-    assign partial_next[field][3] = 18'($signed(x1[field]) * $signed(y1[field][11:6]));
-  end
+  // radix-4 booth digits of a 12-bit multiplier, digit i in bits 3i+2 to 3i as
+  // {negative, double, single}
+  function automatic logic [17:0] booth_digits(input logic [11:0] multiplier);
+    logic [12:0] extended;
+    extended = {multiplier, 1'b0};
+    for (int i = 0; i < 6; i++) begin
+      booth_digits[3*i+2] = extended[2*i+2];
+      booth_digits[3*i+1] = (extended[2*i+:3] == 3'b100) || (extended[2*i+:3] == 3'b011);
+      booth_digits[3*i] = extended[2*i+1] ^ extended[2*i];
+    end
+  endfunction
 
-  bre_clock_gate u_partial_gate (
-    .clock(clock),
-    .enable(start_valid),
-    .test_enable(scan_en),
-    .gated_clock(partial_clock)
-  );
+  // six partial product rows of a 12-bit multiplicand, row i in bits WIDTH i and up. A
+  // negative digit takes the complement, and its +1 goes into a free low bit of the next row;
+  // the last row's +1 is left to the caller.
+  function automatic logic [6*WIDTH-1:0] booth_rows(input logic [17:0] digits, input logic [11:0] multiplicand);
+    logic [12:0] magnitude;
+    logic [12:0] row;
+    booth_rows = '0;
+    for (int i = 0; i < 6; i++) begin
+      magnitude = ({13{digits[3*i]}} & {multiplicand[11], multiplicand})
+                | ({13{digits[3*i+1]}} & {multiplicand, 1'b0});
+      row = magnitude ^ {13{digits[3*i+2]}};
+      for (int k = 0; k < 13; k++) begin
+        booth_rows[WIDTH*i+2*i+k] = (k == 12) ? !row[k] : row[k];
+      end
+      if (i > 0) begin
+        booth_rows[WIDTH*i+2*i-2] = digits[3*i-1];
+      end
+    end
+  endfunction
 
-  always_ff @(posedge partial_clock) begin
-    partial_entry <= start_entry;
-    partial_shift <= start_shift;
-    partial <= partial_next;
-  end
+  // {carry, sum}
+  function automatic logic [2*WIDTH-1:0] carry_save(input logic [WIDTH-1:0] x, input logic [WIDTH-1:0] y, input logic [WIDTH-1:0] z);
+    logic [WIDTH-2:0] carry;
+    carry = (x[WIDTH-2:0] & y[WIDTH-2:0]) | (x[WIDTH-2:0] & z[WIDTH-2:0]) | (y[WIDTH-2:0] & z[WIDTH-2:0]);
+    carry_save = {carry, 1'b0, x ^ y ^ z};
+  endfunction
+
+  // carry-save trees
+  function automatic logic [2*WIDTH-1:0] reduce_four(input logic [4*WIDTH-1:0] rows);
+    logic [2*WIDTH-1:0] first;
+    first = carry_save(rows[0+:WIDTH], rows[WIDTH+:WIDTH], rows[2*WIDTH+:WIDTH]);
+    reduce_four = carry_save(first[0+:WIDTH], first[WIDTH+:WIDTH], rows[3*WIDTH+:WIDTH]);
+  endfunction
+
+  function automatic logic [2*WIDTH-1:0] reduce_thirteen(input logic [13*WIDTH-1:0] rows);
+    logic [8*WIDTH-1:0] first;
+    logic [6*WIDTH-1:0] second;
+    logic [4*WIDTH-1:0] third;
+    for (int g = 0; g < 4; g++) begin
+      first[2*WIDTH*g+:2*WIDTH] = carry_save(rows[3*WIDTH*g+:WIDTH], rows[3*WIDTH*g+WIDTH+:WIDTH], rows[3*WIDTH*g+2*WIDTH+:WIDTH]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      second[2*WIDTH*g+:2*WIDTH] = carry_save(first[3*WIDTH*g+:WIDTH], first[3*WIDTH*g+WIDTH+:WIDTH], first[3*WIDTH*g+2*WIDTH+:WIDTH]);
+    end
+    second[4*WIDTH+:2*WIDTH] = carry_save(first[6*WIDTH+:WIDTH], first[7*WIDTH+:WIDTH], rows[12*WIDTH+:WIDTH]);
+    for (int g = 0; g < 2; g++) begin
+      third[2*WIDTH*g+:2*WIDTH] = carry_save(second[3*WIDTH*g+:WIDTH], second[3*WIDTH*g+WIDTH+:WIDTH], second[3*WIDTH*g+2*WIDTH+:WIDTH]);
+    end
+    reduce_thirteen = reduce_four(third);
+  endfunction
+
+  // two products of 12-bit values, rows ordered by weight
+  function automatic logic [2*WIDTH-1:0] sum_of_products(input logic [17:0] first_digits, input logic [11:0] first_multiplicand,
+                                                         input logic [17:0] second_digits, input logic [11:0] second_multiplicand);
+    logic [6*WIDTH-1:0]  first;
+    logic [6*WIDTH-1:0]  second;
+    logic [WIDTH-1:0]    correction;
+    logic [13*WIDTH-1:0] rows;
+    first = booth_rows(first_digits, first_multiplicand);
+    second = booth_rows(second_digits, second_multiplicand);
+    correction = CORRECTION;
+    correction[10] = first_digits[17] ^ second_digits[17];
+    correction[11] = first_digits[17] & second_digits[17];
+    for (int i = 0; i < 6; i++) begin
+      rows[2*WIDTH*i+:WIDTH] = first[WIDTH*i+:WIDTH];
+      rows[2*WIDTH*i+WIDTH+:WIDTH] = second[WIDTH*i+:WIDTH];
+    end
+    rows[12*WIDTH+:WIDTH] = correction;
+    sum_of_products = reduce_thirteen(rows);
+  endfunction
+
+  // stage 1: operands
+  logic             operand_valid;
+  logic             operand_clock;
+  logic [5:0]       operand_entry;
+  logic [3:0]       operand_shift;
+  logic             operand_restart;
+  logic [3:0][11:0] operand_estimate;
+  logic [3:0][11:0] operand_previous;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      partial_valid <= 1'b0;
-      lag_valid <= 1'b0;
+      operand_valid <= 1'b0;
     end else begin
-      partial_valid <= start_valid;
-      lag_valid <= partial_valid;
+      operand_valid <= start_valid;
     end
   end
 
-  // stage 2: sums
-  logic             lag_clock;
-  logic [3:0][24:0] first;
-  logic [3:0][24:0] second;
-
-  for (genvar field = 0; field < 4; field++) begin : field_sum
-    assign first[field] = 25'($signed(partial[field][0])) + (25'($signed(partial[field][1])) <<< 6);
-    assign second[field] = 25'($signed(partial[field][2])) + (25'($signed(partial[field][3])) <<< 6);
-  end
-
-  bre_clock_gate u_lag_gate (
+  bre_clock_gate u_operand_gate (
     .clock(clock),
-    .enable(partial_valid),
+    .enable(start_valid),
     .test_enable(scan_en),
-    .gated_clock(lag_clock)
+    .gated_clock(operand_clock)
   );
 
-  always_ff @(posedge lag_clock) begin
-    lag_entry <= partial_entry;
-    lag_shift <= partial_shift;
-    lag <= {first[3] - second[3], first[2] + second[2], first[1] + second[1], first[0] + second[0]};
+  always_ff @(posedge operand_clock) begin
+    operand_entry <= start_entry;
+    operand_shift <= start_shift;
+    operand_restart <= start_restart;
+    operand_estimate <= estimate;
+    operand_previous <= previous;
+  end
+
+  // stage 2: products in carry-save form, the estimate's components as booth multipliers
+  logic [3:0][17:0]           digits;
+  logic [3:0][1:0][WIDTH-1:0] product_next;
+  logic                       product_clock;
+  logic [3:0][1:0][WIDTH-1:0] product_sums;
+
+  for (genvar component = 0; component < 4; component++) begin : component_digits
+    assign digits[component] = booth_digits(operand_estimate[component]);
+  end
+
+  // A0 = I0 pI0 + Q0 pQ0, A1 = I1 pI1 + Q1 pQ1, Xr = I0 pI1 + Q0 pQ1, Xi = Q0 pI1 - I0 pQ1
+  assign product_next[0] = sum_of_products(digits[0], operand_previous[0], digits[1], operand_previous[1]);
+  assign product_next[1] = sum_of_products(digits[2], operand_previous[2], digits[3], operand_previous[3]);
+  assign product_next[2] = sum_of_products(digits[0], operand_previous[2], digits[1], operand_previous[3]);
+  assign product_next[3] = sum_of_products(digits[1], operand_previous[2], digits[0] ^ NEGATE, operand_previous[3]);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      lag_valid <= 1'b0;
+    end else begin
+      lag_valid <= operand_valid;
+    end
+  end
+
+  bre_clock_gate u_product_gate (
+    .clock(clock),
+    .enable(operand_valid),
+    .test_enable(scan_en),
+    .gated_clock(product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
+    lag_entry <= operand_entry;
+    lag_shift <= operand_shift;
+    lag_restart <= operand_restart;
+    product_sums <= product_next;
+  end
+
+  // carry-propagate adds, in the register file's read cycle
+  for (genvar field = 0; field < 4; field++) begin : field_sum
+    assign lag[field] = product_sums[field][0] + product_sums[field][1];
   end
 
 endmodule

@@ -1,5 +1,5 @@
 module bre_sinr #(
-  localparam int SINR_LATENCY = 8
+  localparam int SINR_LATENCY = 7
 ) (
   input  logic          clock,
   input  logic          reset_n,
@@ -36,6 +36,13 @@ module bre_sinr #(
   localparam logic [17:0] VALUE_MIN = -18'sd32767;
   localparam logic [15:0] VALUE_INVALID = 16'h8000;
 
+  // q and 2 d are formed modulo 2^34, which holds both exactly
+  localparam int WIDTH = 34;
+
+  // each of the sixteen rows of a cycle has its sign bit inverted, which adds 2^17 at the row's
+  // weight; this constant takes them back
+  localparam logic [WIDTH-1:0] CORRECTION = WIDTH'(-((2**18 + 2**20 + 2**22 + 2**24 + 2**26 + 2**28 + 2**30 + 2**32)));
+
   // smallest shift that brings four signed 32-bit values into 16 bits
   function automatic logic [4:0] block_shift(input logic [127:0] values);
     logic [30:0] magnitude;
@@ -67,10 +74,78 @@ module bre_sinr #(
     end
   endfunction
 
-  // a report's covariance passes once through pair stages 1 to 5, two cycles after its start,
-  // when no pair can be there. Both self terms are then R00 R11, so it leaves as 2 d.
+  // radix-4 booth digits of a 16-bit multiplier, digit i in bits 3i+2 to 3i as
+  // {negative, double, single}
+  function automatic logic [23:0] booth_digits(input logic [15:0] multiplier, input logic negate);
+    logic [16:0] extended;
+    extended = {multiplier, 1'b0};
+    for (int i = 0; i < 8; i++) begin
+      booth_digits[3*i+2] = extended[2*i+2] ^ negate;
+      booth_digits[3*i+1] = (extended[2*i+:3] == 3'b100) || (extended[2*i+:3] == 3'b011);
+      booth_digits[3*i] = extended[2*i+1] ^ extended[2*i];
+    end
+  endfunction
+
+  // eight rows of an 18-bit product, row i in bits WIDTH i and up. A negative digit takes the
+  // complement, and its +1 goes into a free low bit of the next row; the last row's +1 is
+  // left to the caller.
+  function automatic logic [8*WIDTH-1:0] booth_rows(input logic [23:0] digits, input logic [16:0] multiplicand);
+    logic [17:0] magnitude;
+    logic [17:0] row;
+    booth_rows = '0;
+    for (int i = 0; i < 8; i++) begin
+      magnitude = ({18{digits[3*i]}} & {multiplicand[16], multiplicand})
+                | ({18{digits[3*i+1]}} & {multiplicand, 1'b0});
+      row = magnitude ^ {18{digits[3*i+2]}};
+      for (int k = 0; k < 18; k++) begin
+        if (2 * i + k < WIDTH) begin
+          booth_rows[WIDTH*i+2*i+k] = (k == 17) ? !row[k] : row[k];
+        end
+      end
+      if (i > 0) begin
+        booth_rows[WIDTH*i+2*i-2] = digits[3*i-1];
+      end
+    end
+  endfunction
+
+  // {carry, sum}
+  function automatic logic [2*WIDTH-1:0] carry_save(input logic [WIDTH-1:0] x, input logic [WIDTH-1:0] y, input logic [WIDTH-1:0] z);
+    logic [WIDTH-2:0] carry;
+    carry = (x[WIDTH-2:0] & y[WIDTH-2:0]) | (x[WIDTH-2:0] & z[WIDTH-2:0]) | (y[WIDTH-2:0] & z[WIDTH-2:0]);
+    carry_save = {carry, 1'b0, x ^ y ^ z};
+  endfunction
+
+  // nineteen rows to two
+  function automatic logic [2*WIDTH-1:0] reduce_nineteen(input logic [19*WIDTH-1:0] rows);
+    logic [13*WIDTH-1:0] first;
+    logic [9*WIDTH-1:0]  second;
+    logic [6*WIDTH-1:0]  third;
+    logic [4*WIDTH-1:0]  fourth;
+    logic [3*WIDTH-1:0]  fifth;
+    for (int g = 0; g < 6; g++) begin
+      first[2*WIDTH*g+:2*WIDTH] = carry_save(rows[3*WIDTH*g+:WIDTH], rows[3*WIDTH*g+WIDTH+:WIDTH], rows[3*WIDTH*g+2*WIDTH+:WIDTH]);
+    end
+    first[12*WIDTH+:WIDTH] = rows[18*WIDTH+:WIDTH];
+    for (int g = 0; g < 4; g++) begin
+      second[2*WIDTH*g+:2*WIDTH] = carry_save(first[3*WIDTH*g+:WIDTH], first[3*WIDTH*g+WIDTH+:WIDTH], first[3*WIDTH*g+2*WIDTH+:WIDTH]);
+    end
+    second[8*WIDTH+:WIDTH] = first[12*WIDTH+:WIDTH];
+    for (int g = 0; g < 3; g++) begin
+      third[2*WIDTH*g+:2*WIDTH] = carry_save(second[3*WIDTH*g+:WIDTH], second[3*WIDTH*g+WIDTH+:WIDTH], second[3*WIDTH*g+2*WIDTH+:WIDTH]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      fourth[2*WIDTH*g+:2*WIDTH] = carry_save(third[3*WIDTH*g+:WIDTH], third[3*WIDTH*g+WIDTH+:WIDTH], third[3*WIDTH*g+2*WIDTH+:WIDTH]);
+    end
+    fifth[0+:2*WIDTH] = carry_save(fourth[0+:WIDTH], fourth[WIDTH+:WIDTH], fourth[2*WIDTH+:WIDTH]);
+    fifth[2*WIDTH+:WIDTH] = fourth[3*WIDTH+:WIDTH];
+    reduce_nineteen = carry_save(fifth[0+:WIDTH], fifth[WIDTH+:WIDTH], fifth[2*WIDTH+:WIDTH]);
+  endfunction
+
+  // a report's covariance is scaled by the pair scaler in its start cycle, when no pair can
+  // be there. Its booth digits replace the last report's one cycle later, after that
+  // report's last pair has left the multipliers, and 2 d is formed in the two cycles after.
   logic [SINR_LATENCY-1:0] stage_valid;
-  logic [6:0]              report_phase;
+  logic [5:0]              report_phase;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -78,82 +153,21 @@ module bre_sinr #(
       report_phase <= '0;
     end else begin
       stage_valid <= {stage_valid[SINR_LATENCY-2:0], pair_valid};
-      report_phase <= {report_phase[5:0], report_start};
+      report_phase <= {report_phase[4:0], report_start};
     end
   end
 
-  // report covariance
-  logic         covariance_clock;
-  logic [127:0] covariance;
-  logic [15:0]  sample_count;
-  logic [2:0]   sample_shift;
-  logic [3:0]   product_shift;
-  logic [4:0]   covariance_shift;
-  logic         count_nonzero;
-  logic [9:0]   count_log;
+  // stage 0: block shift and scaling of a pair's sums or a report's covariance, s = A0 + A1
+  logic [127:0] scale_input;
+  logic [4:0]   scale_shift;
+  logic [63:0]  scaled;
 
-  bre_clock_gate u_covariance_gate (
-    .clock(clock),
-    .enable(report_start),
-    .test_enable(scan_en),
-    .gated_clock(covariance_clock)
-  );
+  assign scale_input = report_start ? report_covariance : pair_sums;
+  assign scale_shift = block_shift(scale_input);
+  assign scaled = block_scale(scale_input, scale_shift);
 
-  always_ff @(posedge covariance_clock) begin
-    covariance <= report_covariance;
-    sample_count <= report_covariance_count;
-    sample_shift <= report_imr_sample_shift;
-    product_shift <= report_imr_product_shift;
-  end
-
-  always_ff @(posedge clock) begin
-    covariance_shift <= block_shift(covariance);
-  end
-
-  bre_log2 #(
-    .WIDTH(16)
-  ) u_count_log (
-    .clock(clock),
-    .value(sample_count),
-    .nonzero(count_nonzero),
-    .logarithm(count_log)
-  );
-
-  // the next report can start before this one's determinant is done, so the terms taken from
-  // the captured covariance are kept here, two cycles after the start
-  logic        scaled_clock;
-  logic [63:0] scaled;
-  logic [63:0] covariance_scaled;
-  logic [17:0] scale_term;
-  logic        count_usable;
-  logic [15:0] r00;
-  logic [15:0] r11;
-  logic [15:0] r01_real;
-  logic [15:0] r01_imag;
-
-  bre_clock_gate u_scaled_gate (
-    .clock(clock),
-    .enable(report_phase[1]),
-    .test_enable(scan_en),
-    .gated_clock(scaled_clock)
-  );
-
-  always_ff @(posedge scaled_clock) begin
-    covariance_scaled <= scaled;
-    scale_term <= 18'(count_log) - {7'd0, covariance_shift, 6'd0} - {8'd0, product_shift, 6'd0} - {8'd0, sample_shift, 7'd0};
-    count_usable <= count_nonzero;
-  end
-
-  assign r00 = covariance_scaled[15:0];
-  assign r11 = covariance_scaled[31:16];
-  assign r01_real = covariance_scaled[47:32];
-  assign r01_imag = covariance_scaled[63:48];
-
-  // stage 0: block shift, s = A0 + A1, pair terms
   logic         stage0_clock;
-  logic [127:0] stage0_sums;
-  logic [4:0]   stage0_shift;
-  logic [32:0]  stage0_energy;
+  logic [63:0]  stage0_scaled;
   logic [17:0]  stage0_rsrp_term;
   logic [17:0]  stage0_sinr_term;
   logic [14:0]  stage0_tag;
@@ -166,91 +180,191 @@ module bre_sinr #(
   );
 
   always_ff @(posedge stage0_clock) begin
-    stage0_sums <= pair_sums;
-    stage0_shift <= block_shift(pair_sums);
-    stage0_energy <= {pair_sums[31], pair_sums[31:0]} + {pair_sums[63], pair_sums[63:32]};
+    stage0_scaled <= scaled;
     stage0_rsrp_term <= 18'($signed(pair_rsrp_offset)) + {8'd0, pair_estimate_shift, 7'd0} + {8'd0, pair_product_shift, 6'd0};
-    stage0_sinr_term <= 18'($signed(pair_sinr_offset)) + {8'd0, pair_estimate_shift, 7'd0} + {8'd0, pair_product_shift, 6'd0};
+    stage0_sinr_term <= 18'($signed(pair_sinr_offset)) + {8'd0, pair_estimate_shift, 7'd0} + {8'd0, pair_product_shift, 6'd0}
+                      + {7'd0, scale_shift, 6'd0};
     stage0_tag <= {pair_saturated, pair_panel, pair_id, pair_entry};
   end
 
-  // stage 1: scale the sums, or the covariance, leading one of s
-  logic        stage1_clock;
-  logic [63:0] stage1_scaled;
-  logic        stage1_energy_negative;
-  logic [17:0] stage1_rsrp_term;
-  logic [17:0] stage1_sinr_term;
-  logic [14:0] stage1_tag;
+  // the energy register carries the sample count in a report's start cycle, for L(N)
+  logic         energy_clock;
+  logic [32:0]  stage0_energy;
+
+  bre_clock_gate u_energy_gate (
+    .clock(clock),
+    .enable(pair_valid || report_start),
+    .test_enable(scan_en),
+    .gated_clock(energy_clock)
+  );
+
+  always_ff @(posedge energy_clock) begin
+    if (report_start) begin
+      stage0_energy <= {17'd0, report_covariance_count};
+    end else begin
+      stage0_energy <= {pair_sums[31], pair_sums[31:0]} + {pair_sums[63], pair_sums[63:32]};
+    end
+  end
+
+  // report covariance, shifts and booth digits
+  logic            covariance_clock;
+  logic [63:0]     covariance_scaled;
+  logic [4:0]      covariance_shift;
+  logic [2:0]      sample_shift;
+  logic [3:0]      product_shift;
+  logic            digits_clock;
+  logic [3:0][23:0] covariance_digits;
+
+  bre_clock_gate u_covariance_gate (
+    .clock(clock),
+    .enable(report_start),
+    .test_enable(scan_en),
+    .gated_clock(covariance_clock)
+  );
+
+  always_ff @(posedge covariance_clock) begin
+    covariance_scaled <= scaled;
+    covariance_shift <= scale_shift;
+    sample_shift <= report_imr_sample_shift;
+    product_shift <= report_imr_product_shift;
+  end
+
+  bre_clock_gate u_digits_gate (
+    .clock(clock),
+    .enable(report_phase[0]),
+    .test_enable(scan_en),
+    .gated_clock(digits_clock)
+  );
+
+  // R01 terms enter q as -2 R01r Xr - 2 R01i Xi, so their digits are kept negated
+  always_ff @(posedge digits_clock) begin
+    covariance_digits[0] <= booth_digits(covariance_scaled[31:16], 1'b0);
+    covariance_digits[1] <= booth_digits(covariance_scaled[15:0], 1'b0);
+    covariance_digits[2] <= booth_digits(covariance_scaled[47:32], 1'b1);
+    covariance_digits[3] <= booth_digits(covariance_scaled[63:48], 1'b1);
+  end
+
+  // stages 1 and 2: two multipliers, R11' A0' + R00' A1' in the first cycle, and that less
+  // 2 (R01r' Xr' + R01i' Xi') in the second; for a report R00' R11' + R11' R00' less
+  // 2 (R01r'^2 + R01i'^2), which is 2 d
+  logic                  first_cycle;
+  logic                  second_cycle;
+  logic [63:0]           operand;
+  logic [1:0][23:0]      multiplier_digits;
+  logic [1:0][16:0]      multiplicand;
+  logic [8*WIDTH-1:0]    first_rows;
+  logic [8*WIDTH-1:0]    second_rows;
+  logic [19*WIDTH-1:0]   rows;
+  logic [WIDTH-1:0]      correction;
+  logic [2*WIDTH-1:0]    accumulated;
+  logic [2*WIDTH-1:0]    form_next;
+  logic                  form_clock;
+  logic [2*WIDTH-1:0]    form_sums;
+
+  assign first_cycle = stage_valid[0] || report_phase[1];
+  assign second_cycle = stage_valid[1] || report_phase[2];
+  assign operand = (report_phase[1] || report_phase[2]) ? covariance_scaled : stage0_scaled;
+
+  assign multiplier_digits = second_cycle ? {covariance_digits[3], covariance_digits[2]} : {covariance_digits[1], covariance_digits[0]};
+  assign multiplicand[0] = second_cycle ? {operand[47:32], 1'b0} : {operand[15], operand[15:0]};
+  assign multiplicand[1] = second_cycle ? {operand[63:48], 1'b0} : {operand[31], operand[31:16]};
+
+  assign first_rows = booth_rows(multiplier_digits[0], multiplicand[0]);
+  assign second_rows = booth_rows(multiplier_digits[1], multiplicand[1]);
+
+  // the last rows' +1 go into free bits of the correction
+  assign correction = {CORRECTION[WIDTH-1:16], multiplier_digits[0][23] & multiplier_digits[1][23],
+                       multiplier_digits[0][23] ^ multiplier_digits[1][23], CORRECTION[13:0]};
+
+  // rows ordered by weight, the earlier cycle's carry-save pair last
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      rows[2*WIDTH*i+:WIDTH] = first_rows[WIDTH*i+:WIDTH];
+      rows[2*WIDTH*i+WIDTH+:WIDTH] = second_rows[WIDTH*i+:WIDTH];
+    end
+    rows[16*WIDTH+:2*WIDTH] = accumulated;
+    rows[18*WIDTH+:WIDTH] = correction;
+  end
+
+  assign accumulated = second_cycle ? form_sums : '0;
+  assign form_next = reduce_nineteen(rows);
+
+  bre_clock_gate u_form_gate (
+    .clock(clock),
+    .enable(first_cycle || second_cycle),
+    .test_enable(scan_en),
+    .gated_clock(form_clock)
+  );
+
+  always_ff @(posedge form_clock) begin
+    form_sums <= form_next;
+  end
+
+  // energy logarithm, for s in stage 1 and for N one cycle after a report's start
+  logic        energy_log_clock;
   logic        energy_nonzero;
   logic [10:0] energy_log;
 
-  assign scaled = report_phase[1] ? block_scale(covariance, covariance_shift) : block_scale(stage0_sums, stage0_shift);
-
-  bre_clock_gate u_stage1_gate (
+  bre_clock_gate u_energy_log_gate (
     .clock(clock),
-    .enable(stage_valid[0] || report_phase[1]),
+    .enable(stage_valid[0] || report_phase[0]),
     .test_enable(scan_en),
-    .gated_clock(stage1_clock)
+    .gated_clock(energy_log_clock)
   );
-
-  always_ff @(posedge stage1_clock) begin
-    stage1_scaled <= scaled;
-    stage1_energy_negative <= stage0_energy[32];
-    stage1_rsrp_term <= stage0_rsrp_term;
-    stage1_sinr_term <= stage0_sinr_term + {7'd0, stage0_shift, 6'd0};
-    stage1_tag <= stage0_tag;
-  end
 
   bre_log2 #(
     .WIDTH(32)
   ) u_energy_log (
-    .clock(stage1_clock),
+    .clock(energy_log_clock),
     .value(stage0_energy[31:0]),
     .nonzero(energy_nonzero),
     .logarithm(energy_log)
   );
 
-  // stage 2: shared multipliers, each 16x16 product as two 16x8 products
-  logic                  stage2_clock;
-  logic [3:0][15:0]      multiplier_a;
-  logic [3:0][15:0]      multiplier_b;
-  logic [3:0][1:0][23:0] partial;
-  logic [3:0][1:0][23:0] stage2_partial;
-  logic [17:0]           stage2_rsrp;
-  logic                  stage2_rsrp_valid;
-  logic [17:0]           stage2_sinr_term;
-  logic [14:0]           stage2_tag;
+  // stage 2: L(s) and its terms
+  logic        rsrp_clock;
+  logic [17:0] rsrp_sum;
+  logic        rsrp_usable;
+  logic        energy_negative;
 
-  assign multiplier_a = {r01_imag, r01_real, r00, r11};
-  assign multiplier_b = stage1_scaled;
-
-  bre_clock_gate u_stage2_gate (
+  bre_clock_gate u_rsrp_gate (
     .clock(clock),
-    .enable(stage_valid[1] || report_phase[2]),
+    .enable(stage_valid[1]),
     .test_enable(scan_en),
-    .gated_clock(stage2_clock)
+    .gated_clock(rsrp_clock)
   );
 
-  for (genvar i = 0; i < 4; i++) begin : multiplier_slice
-    assign partial[i][0] = 24'($signed(multiplier_a[i]) * $signed({1'b0, multiplier_b[i][7:0]}));
-    assign partial[i][1] = 24'($signed(multiplier_a[i]) * $signed(multiplier_b[i][15:8]));
+  always_ff @(posedge energy_log_clock) begin
+    energy_negative <= stage0_energy[32];
   end
 
-  always_ff @(posedge stage2_clock) begin
-    stage2_partial <= partial;
-    stage2_rsrp <= 18'(energy_log) + stage1_rsrp_term;
-    stage2_rsrp_valid <= energy_nonzero && !stage1_energy_negative;
-    stage2_sinr_term <= stage1_sinr_term;
-    stage2_tag <= stage1_tag;
+  always_ff @(posedge rsrp_clock) begin
+    rsrp_sum <= 18'(energy_log) + stage0_rsrp_term;
+    rsrp_usable <= energy_nonzero && !energy_negative;
   end
 
-  // stage 3: R11 A0 + R00 A1 and R01r Xr + R01i Xi, or 2 R00 R11 and |R01|^2; clamp RSRP
+  // L(N) - 64 sr - 64 ship - 128 shi, two cycles after a report's start
+  logic [17:0] report_partial;
+  logic        count_usable;
+
+  always_ff @(posedge clock) begin
+    if (report_phase[1]) begin
+      report_partial <= 18'(energy_log) - {7'd0, covariance_shift, 6'd0} - {8'd0, product_shift, 6'd0} - {8'd0, sample_shift, 7'd0};
+      count_usable <= energy_nonzero;
+    end
+  end
+
+  // stage 3: q or 2 d, clamped RSRP, and the terms that wait for the SINR; these are held for
+  // three cycles, which the spacing of pairs allows
   logic        stage3_clock;
-  logic [32:0] stage3_self;
-  logic [32:0] stage3_cross;
+  logic [32:0] stage3_form;
+  logic        stage3_form_negative;
   logic [15:0] stage3_rsrp;
   logic [17:0] stage3_sinr_term;
   logic [14:0] stage3_tag;
+  logic [WIDTH-1:0] form;
+
+  assign form = form_sums[0+:WIDTH] + form_sums[WIDTH+:WIDTH];
 
   bre_clock_gate u_stage3_gate (
     .clock(clock),
@@ -260,124 +374,107 @@ module bre_sinr #(
   );
 
   always_ff @(posedge stage3_clock) begin
-    stage3_self <= 33'($signed(stage2_partial[0][0])) + 33'($signed(stage2_partial[1][0]))
-                 + (33'($signed(stage2_partial[0][1])) <<< 8) + (33'($signed(stage2_partial[1][1])) <<< 8);
-    stage3_cross <= 33'($signed(stage2_partial[2][0])) + 33'($signed(stage2_partial[3][0]))
-                  + (33'($signed(stage2_partial[2][1])) <<< 8) + (33'($signed(stage2_partial[3][1])) <<< 8);
-    stage3_rsrp <= stage2_rsrp_valid ? clamp16(stage2_rsrp) : VALUE_INVALID;
-    stage3_sinr_term <= stage2_sinr_term;
-    stage3_tag <= stage2_tag;
+    stage3_form <= form[32:0];
+    stage3_form_negative <= form[WIDTH-1];
   end
 
-  // stage 4: q = self - 2 cross, or 2 d
-  logic        stage4_clock;
-  logic [33:0] stage4_form;
-  logic [15:0] stage4_rsrp;
-  logic [17:0] stage4_sinr_term;
-  logic [14:0] stage4_tag;
+  logic hold_clock;
 
-  bre_clock_gate u_stage4_gate (
+  bre_clock_gate u_hold_gate (
+    .clock(clock),
+    .enable(stage_valid[2]),
+    .test_enable(scan_en),
+    .gated_clock(hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    stage3_rsrp <= rsrp_usable ? clamp16(rsrp_sum) : VALUE_INVALID;
+    stage3_sinr_term <= stage0_sinr_term;
+    stage3_tag <= stage0_tag;
+  end
+
+  // stage 4: leading one of q or 2 d
+  logic        form_log_clock;
+  logic        form_nonzero;
+  logic [11:0] form_log;
+  logic        form_negative;
+
+  bre_clock_gate u_form_log_gate (
     .clock(clock),
     .enable(stage_valid[3] || report_phase[4]),
     .test_enable(scan_en),
-    .gated_clock(stage4_clock)
+    .gated_clock(form_log_clock)
   );
 
-  always_ff @(posedge stage4_clock) begin
-    stage4_form <= 34'($signed(stage3_self)) - {stage3_cross, 1'b0};
-    stage4_rsrp <= stage3_rsrp;
-    stage4_sinr_term <= stage3_sinr_term;
-    stage4_tag <= stage3_tag;
+  bre_log2 #(
+    .WIDTH(33)
+  ) u_form_log (
+    .clock(form_log_clock),
+    .value(stage3_form),
+    .nonzero(form_nonzero),
+    .logarithm(form_log)
+  );
+
+  always_ff @(posedge form_log_clock) begin
+    form_negative <= stage3_form_negative;
   end
 
-  // stage 5: leading one of q or 2 d, report terms
-  logic        stage5_clock;
-  logic        stage5_form_negative;
-  logic [15:0] stage5_rsrp;
-  logic [17:0] stage5_sinr_term;
-  logic        stage5_report_usable;
-  logic [14:0] stage5_tag;
-  logic        form_nonzero;
-  logic [11:0] form_log;
+  // L(N) - L(d) - 64 sr - 64 ship - 128 shi, where L(2 d) = L(d) + 64
   logic [17:0] report_term;
   logic        report_usable;
 
+  always_ff @(posedge clock) begin
+    if (report_phase[5]) begin
+      report_term <= report_partial - 18'(form_log) + 18'd64;
+      report_usable <= count_usable && form_nonzero && !form_negative;
+    end
+  end
+
+  // stage 5: L(q) and all terms
+  logic        stage5_clock;
+  logic [17:0] stage5_sinr;
+  logic        stage5_sinr_valid;
+
   bre_clock_gate u_stage5_gate (
     .clock(clock),
-    .enable(stage_valid[4] || report_phase[5]),
+    .enable(stage_valid[4]),
     .test_enable(scan_en),
     .gated_clock(stage5_clock)
   );
 
   always_ff @(posedge stage5_clock) begin
-    stage5_form_negative <= stage4_form[33];
-    stage5_rsrp <= stage4_rsrp;
-    stage5_sinr_term <= stage4_sinr_term + report_term;
-    stage5_report_usable <= report_usable;
-    stage5_tag <= stage4_tag;
+    stage5_sinr <= 18'(form_log) + stage3_sinr_term + report_term;
+    stage5_sinr_valid <= form_nonzero && !form_negative && report_usable;
   end
 
-  bre_log2 #(
-    .WIDTH(33)
-  ) u_form_log (
-    .clock(stage5_clock),
-    .value(stage4_form[32:0]),
-    .nonzero(form_nonzero),
-    .logarithm(form_log)
-  );
-
-  // L(N) - L(d) - 64 sr - 64 ship - 128 shi, where L(2 d) = L(d) + 64
-  always_ff @(posedge clock) begin
-    if (report_phase[6]) begin
-      report_term <= scale_term - 18'(form_log) + 18'd64;
-      report_usable <= count_usable && form_nonzero && !stage5_form_negative;
-    end
-  end
-
-  // stage 6: L(q) and all terms
-  logic        stage6_clock;
-  logic [17:0] stage6_sinr;
-  logic        stage6_sinr_valid;
-  logic [15:0] stage6_rsrp;
-  logic [14:0] stage6_tag;
-
-  bre_clock_gate u_stage6_gate (
-    .clock(clock),
-    .enable(stage_valid[5]),
-    .test_enable(scan_en),
-    .gated_clock(stage6_clock)
-  );
-
-  always_ff @(posedge stage6_clock) begin
-    stage6_sinr <= 18'(form_log) + stage5_sinr_term;
-    stage6_sinr_valid <= form_nonzero && !stage5_form_negative && stage5_report_usable;
-    stage6_rsrp <= stage5_rsrp;
-    stage6_tag <= stage5_tag;
-  end
-
-  // stage 7: clamp SINR, results
+  // stage 6: clamp SINR, results
   logic result_clock;
 
   bre_clock_gate u_result_gate (
     .clock(clock),
-    .enable(stage_valid[6]),
+    .enable(stage_valid[5]),
     .test_enable(scan_en),
     .gated_clock(result_clock)
   );
 
   always_ff @(posedge result_clock) begin
-    result_sinr <= stage6_sinr_valid ? clamp16(stage6_sinr) : VALUE_INVALID;
-    result_sinr_invalid <= !stage6_sinr_valid;
-    result_rsrp <= stage6_rsrp;
-    {result_saturated, result_panel, result_pair_id, result_entry} <= stage6_tag;
+    result_sinr <= stage5_sinr_valid ? clamp16(stage5_sinr) : VALUE_INVALID;
+    result_sinr_invalid <= !stage5_sinr_valid;
+    result_rsrp <= stage3_rsrp;
+    {result_saturated, result_panel, result_pair_id, result_entry} <= stage3_tag;
   end
 
   assign result_valid = stage_valid[SINR_LATENCY-1];
 
-  // a report's first pair follows its start by at least four cycles
+  // pairs are at least three cycles apart, a report's first pair follows its start by at
+  // least four cycles, and reports start at least four cycles apart
   always_ff @(posedge clock) begin
     if (reset_n && pair_valid) begin
+      assert (stage_valid[1:0] == '0);
       assert (!report_start && report_phase[2:0] == '0);
+    end
+    if (reset_n && report_start) begin
+      assert (report_phase[2:0] == '0);
     end
   end
 
