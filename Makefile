@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/sharpbill_bre.toml
 THREADS ?= 8
 
-.PHONY: all ci test model-test check-tables check-cases tables cases bench mutants early signoff clean
+.PHONY: all ci test model-test check-tables check-cases tables cases bench function early signoff clean
 
 all: ci
 
@@ -27,11 +27,15 @@ model-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
-mutants:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only mutants --out build/signoff/mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-test: model-test check-tables check-cases bench
+test: model-test check-tables check-cases function
 
 -include flow/flow.mk
 
-ci: test
+# constraints and taps on the globally placed database
+early: global
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_BUILD)/global.odb --out build/signoff/early
+
+ci: test flow-ci early

@@ -34,3 +34,53 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, synchronized release in u_reset_sync"
+
+# The clock comes from the modem's clock spine, whose last buffer belongs to the top; BUFx4f stands for it.
+[[timing.port]]
+name = ["core_clk"]
+driver = "BUFx4f_ASAP7_75t_L"
+load_ff = 0.0
+
+# In the functional mode the reset is asynchronous and bounded by a maximum delay of one period. In the shift
+# mode the tester drives it on the shift clock with the scan data.
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+# Test controls and scan data come from the tester or the top's test logic at the south edge. They take 40%
+# of the period each way, in both modes; in the functional mode scan_en and test_mode are held by case analysis.
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.362]
+output_ns = [0.0, 0.362]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+# In the shift mode the functional streams keep their functional budgets against the 10 ns clock.
+[[timing.port]]
+name = ["s_axis_re_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.407]
+output_ns = [0.0, 0.407]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["m_axis_rpt_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.452]
+output_ns = [0.0, 0.452]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0

@@ -1,0 +1,65 @@
+# core_clk, 1105.92 MHz
+create_clock -name core_clk -period 904 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# The clock comes from the modem's clock spine. BUFx4f stands for the spine's last buffer, which belongs to the top.
+set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [get_ports core_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The fakeram models have one view for every corner, so they take 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+
+# Scan is off in the functional mode: test_mode selects the synchronized reset and scan_en the functional data.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# loads, ahead of the mean clock arrival
+set re_inputs [get_ports {s_axis_re_tdata[*] s_axis_re_tuser[*] s_axis_re_tlast s_axis_re_tvalid}]
+set report_outputs [get_ports {m_axis_rpt_tdata[*] m_axis_rpt_tuser[*] m_axis_rpt_tlast m_axis_rpt_tvalid}]
+set_load 5 [get_ports s_axis_re_tready]
+set_load 10 $report_outputs
+
+# The scan outputs go to the tester's pins or the top's compression logic across the die, so they get the
+# report stream's load.
+set_load 10 [get_ports {scan_out[*]}]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# RE stream from the adjacent FFT
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $re_inputs
+set_input_delay {*}$outside -max 407 $re_inputs
+set_input_delay {*}$outside -min 0 $re_inputs
+set_output_delay {*}$outside -max 407 [get_ports s_axis_re_tready]
+set_output_delay {*}$outside -min 0 [get_ports s_axis_re_tready]
+
+# report stream to the DSP cluster
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports m_axis_rpt_tready]
+set_input_delay {*}$outside -max 452 [get_ports m_axis_rpt_tready]
+set_input_delay {*}$outside -min 0 [get_ports m_axis_rpt_tready]
+set_output_delay {*}$outside -max 452 $report_outputs
+set_output_delay {*}$outside -min 0 $report_outputs
+
+# Reset is asserted asynchronously and released through the two-stage synchronizer, whose flops take it at
+# their reset pins; it also clears s_axis_re_tready directly. It has no clock, so it is bounded to one period
+# from the port instead, which also holds the release to the synchronizer within a cycle, and has no hold check.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports core_rst_n]
+set_max_delay 904 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# The test controls are held by case analysis above. Their delays serve the flow, which leaves them free so that
+# the shift paths get repaired too. They and the scan ports come from the tester or the top's test logic at the
+# south edge, so each gets 40% of the period, as in the shift mode.
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $test_inputs
+set_input_delay {*}$outside -max 362 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max 362 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,149 @@
+FLOW_BUILD ?= build/flow
+FLOW_DESIGN ?= design.json
+FLOW_SOURCES ?= $(patsubst %/,%,$(dir $(FLOW_DESIGN)))
+FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS ?= 8
+ENTRIES ?= 24
+
+# settings by stage
+FLOW_CORE_UTILIZATION ?= 0.52
+FLOW_ASPECT ?= 1.5
+FLOW_MACRO_HALO ?= 2.16
+FLOW_REGION_UTILIZATION ?= 0.45
+FLOW_SDC ?= flow/flow.sdc
+FLOW_PLACE_DENSITY ?= 0.60
+
+# targets that check_floorplan holds the layout to
+CHECK_UTILIZATION ?= 52
+CHECK_ASPECT ?= 1.5
+CHECK_HALO ?= $(FLOW_MACRO_HALO)
+CHECK_CHANNEL ?= 10
+CHECK_SIGNAL_LAYERS ?= M1 M7
+CHECK_SUPPLY_LAYERS ?= M8 M9
+CHECK_CHAINS ?= 16
+
+flow_top = $(shell jq -r .top $(FLOW_DESIGN))
+flow_files = $(addprefix $(FLOW_SOURCES)/,$(shell jq -r '.files[]' $(FLOW_DESIGN)))
+flow_includes = $(addprefix $(FLOW_SOURCES)/,$(shell jq -r '.inc[]' $(FLOW_DESIGN)))
+flow_period_ps = $(shell jq '.clocks[0].period_ns * 1000 | round' $(FLOW_DESIGN))
+flow_libs = $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach flavor,LVT SLVT,$(foreach corner,SS FF,\
+  $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_$(corner)_nldm_2*.lib*))))
+
+flow_env = FLOW_BUILD=$(FLOW_BUILD) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_TOP=$(flow_top) \
+  FLOW_CORE_UTILIZATION=$(FLOW_CORE_UTILIZATION) FLOW_ASPECT=$(FLOW_ASPECT) \
+  FLOW_MACRO_HALO=$(FLOW_MACRO_HALO) FLOW_REGION_UTILIZATION=$(FLOW_REGION_UTILIZATION) FLOW_SDC=$(FLOW_SDC) FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY)
+flow_openroad = openroad -exit -no_init -threads $(FLOW_THREADS)
+
+# A stage's hash file holds the settings and the content hashes of its inputs, and is rewritten only when
+# they change. Each stage depends on its hash file alone, so make redoes it on content and not on timestamps.
+define flow_hash
+@mkdir -p $(@D)
+@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# A stage's log and runtime. A stage that fails leaves no checkpoint.
+define flow_run
+@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+@echo "$(1): $(FLOW_BUILD)/logs/$(1).log"
+@start=$$(date +%s); \
+if $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
+  echo "$(1) $$(( $$(date +%s) - start )) s" > $(FLOW_BUILD)/reports/$(1)_runtime.txt; \
+else \
+  tail -n 40 $(FLOW_BUILD)/logs/$(1).log; rm -f $@; echo "$(1) failed"; exit 1; \
+fi
+endef
+
+.PHONY: synth floorplan scan pdn global place check-floorplan check-floorplan-fault flow-ci
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+scan: $(FLOW_BUILD)/scan.odb
+pdn: $(FLOW_BUILD)/pdn.odb
+global: $(FLOW_BUILD)/global.odb
+place: $(FLOW_BUILD)/place.odb
+
+# the flow through global placement and its layout check
+flow-ci: global
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=global.odb
+
+$(FLOW_BUILD)/lib.sha: flow-force
+	$(call flow_hash,$(flow_libs))
+
+# The combinational libraries of the slow LVT corner also go to abc as one file. Yosys merges several into a
+# cached file under /tmp, which in this flow came out without buffers or inverters and crashed abc.
+$(FLOW_BUILD)/lib/libraries: $(FLOW_BUILD)/lib.sha
+	@mkdir -p $(@D)
+	@for lib in $(flow_libs); do zcat -f $$lib > $(@D)/$$(basename $$lib .gz); done
+	@sed -n '1,/^  cell (/p' $(@D)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib | sed '$$d' > $(@D)/asap7sc7p5t_LVT_SS_merged.lib
+	@for group in AO INVBUF OA SIMPLE; do \
+	  sed -n '/^  cell (/,$$p' $(@D)/asap7sc7p5t_$${group}_LVT_SS_nldm_2*.lib | sed '$$d' >> $(@D)/asap7sc7p5t_LVT_SS_merged.lib; \
+	done
+	@echo '}' >> $(@D)/asap7sc7p5t_LVT_SS_merged.lib
+	@touch $@
+
+$(FLOW_BUILD)/synth.sha: flow-force $(FLOW_BUILD)/lib/libraries
+	$(call flow_hash,$(FLOW_DESIGN) $(flow_files) $(wildcard $(addsuffix /*.svh,$(flow_includes))) flow/scripts/synth.tcl flow/scripts/abc.script $(FLOW_BUILD)/lib.sha,ENTRIES=$(ENTRIES))
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.sha
+	$(call flow_run,synth,$(flow_env) FLOW_FILES="$(flow_files)" FLOW_INCLUDES="$(flow_includes)" FLOW_ENTRIES=$(ENTRIES) \
+	  FLOW_PERIOD_PS=$(flow_period_ps) yosys -c flow/scripts/synth.tcl)
+	@cat $(FLOW_BUILD)/reports/synth_cells.txt
+
+$(FLOW_BUILD)/floorplan.sha: flow-force $(FLOW_BUILD)/synth.v
+	$(call flow_hash,$(FLOW_BUILD)/synth.v flow/scripts/floorplan.tcl flow/scripts/libraries.tcl \
+	  flow/scripts/clock_estimate.tcl,FLOW_CORE_UTILIZATION=$(FLOW_CORE_UTILIZATION) FLOW_ASPECT=$(FLOW_ASPECT) \
+	  FLOW_MACRO_HALO=$(FLOW_MACRO_HALO) FLOW_REGION_UTILIZATION=$(FLOW_REGION_UTILIZATION))
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.sha
+	$(call flow_run,floorplan,$(flow_env) $(flow_openroad) flow/scripts/floorplan.tcl)
+	$(call flow_run,clock_estimate,$(flow_env) $(flow_openroad) flow/scripts/clock_estimate.tcl)
+	@cat $(FLOW_BUILD)/reports/floorplan.txt $(FLOW_BUILD)/reports/clock_estimate.txt
+
+$(FLOW_BUILD)/scan.sha: flow-force $(FLOW_BUILD)/floorplan.odb
+	$(call flow_hash,$(FLOW_BUILD)/floorplan.odb flow/scripts/scan.tcl)
+
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.sha
+	$(call flow_run,scan,$(flow_env) $(flow_openroad) flow/scripts/scan.tcl)
+
+$(FLOW_BUILD)/pdn.sha: flow-force $(FLOW_BUILD)/scan.odb
+	$(call flow_hash,$(FLOW_BUILD)/scan.odb flow/scripts/pdn.tcl,FLOW_MACRO_HALO=$(FLOW_MACRO_HALO))
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.sha
+	$(call flow_run,pdn,$(flow_env) $(flow_openroad) flow/scripts/pdn.tcl)
+
+$(FLOW_BUILD)/global.sha: flow-force $(FLOW_BUILD)/pdn.odb
+	$(call flow_hash,$(FLOW_BUILD)/pdn.odb flow/scripts/global.tcl flow/scripts/libraries.tcl \
+	  $(FLOW_SDC) constraints/func.sdc /opt/signoff/sdc.tcl,FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY))
+
+$(FLOW_BUILD)/global.odb: $(FLOW_BUILD)/global.sha
+	$(call flow_run,global,$(flow_env) $(flow_openroad) flow/scripts/global.tcl)
+
+$(FLOW_BUILD)/place.sha: flow-force $(FLOW_BUILD)/global.odb
+	$(call flow_hash,$(FLOW_BUILD)/global.odb flow/scripts/place.tcl flow/scripts/libraries.tcl flow/scripts/picture.py \
+	  $(FLOW_SDC) constraints/func.sdc /opt/signoff/sdc.tcl)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.sha
+	$(call flow_run,place,$(flow_env) $(flow_openroad) flow/scripts/place.tcl)
+	$(call flow_run,picture,FLOW_PLATFORM=$(FLOW_PLATFORM) klayout -zz -rd source=$(FLOW_BUILD)/place.def \
+	  -rd image=$(FLOW_BUILD)/reports/place.png -r flow/scripts/picture.py)
+	@head -n 30 $(FLOW_BUILD)/reports/place.txt
+
+check_env = CHECK_UTILIZATION=$(CHECK_UTILIZATION) CHECK_ASPECT=$(CHECK_ASPECT) CHECK_HALO=$(CHECK_HALO) \
+  CHECK_CHANNEL=$(CHECK_CHANNEL) CHECK_SIGNAL_LAYERS="$(CHECK_SIGNAL_LAYERS)" \
+  CHECK_SUPPLY_LAYERS="$(CHECK_SUPPLY_LAYERS)" CHECK_CHAINS=$(CHECK_CHAINS)
+
+CHECK_DB ?= place.odb
+
+check-floorplan: $(FLOW_BUILD)/$(CHECK_DB)
+	$(flow_env) $(check_env) CHECK_DB=$(CHECK_DB) openroad -exit -no_init flow/check_floorplan.tcl
+
+# The same check against a utilization of 60%, which must fail.
+check-floorplan-fault: $(FLOW_BUILD)/$(CHECK_DB)
+	@if $(MAKE) --no-print-directory check-floorplan CHECK_UTILIZATION=60; then \
+	  echo "check_floorplan passed a wrong utilization"; exit 1; \
+	else \
+	  echo "check_floorplan failed on a wrong utilization, as it must"; \
+	fi
+
+flow-force:

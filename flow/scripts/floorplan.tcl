@@ -1,0 +1,248 @@
+set platform $::env(FLOW_PLATFORM)
+set build $::env(FLOW_BUILD)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
+source [file dirname [info script]]/libraries.tcl
+read_verilog $build/synth.v
+link_design $::env(FLOW_TOP)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# areas by unit, each flop counted at its scan twin's size
+set unit_of {
+  u_input input u_reset_sync input
+  u_lane_0 lanes u_lane_1 lanes u_lane_2 lanes u_lane_3 lanes
+  u_combiner lanes u_covariance lanes u_capture lanes
+  u_regfile regfile
+  u_sinr east u_history east u_sorter east u_report east u_output east
+}
+set scan_growth [expr {double([[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]) \
+  / [[[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] getWidth]}]
+set area [dict create input 0.0 lanes 0.0 regfile 0.0 east 0.0]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $size}]
+  } else {
+    set cell_area [expr {$cell_area + $size}]
+  }
+  if {[string match DFFHQN* [$master getName]]} {
+    set size [expr {$size * $scan_growth}]
+  }
+  set unit east
+  set prefix [lindex [split [$inst getName] .] 0]
+  if {[dict exists $unit_of $prefix]} {
+    set unit [dict get $unit_of $prefix]
+  }
+  dict set area $unit [expr {[dict get $area $unit] + $size}]
+}
+
+# outline from the utilization over the core, macros included, and the aspect ratio
+set utilization $::env(FLOW_CORE_UTILIZATION)
+set aspect $::env(FLOW_ASPECT)
+set total_area [expr {$cell_area + $macro_area}]
+set core_target [expr {$total_area / $utilization}]
+
+# The row count is 4 modulo 8: with a 1.08 um margin, the north edge is then a multiple of 48 nm and the south
+# edge 24 nm off one, which puts the M4 pins of R0 macros flush north and MX macros flush south on track.
+set row_height 0.27
+set margin 1.08
+set rows [expr {8 * round((sqrt($core_target / $aspect) / $row_height - 4) / 8) + 4}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {round($aspect * $core_height / 0.432) * 0.432}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+  -core_area "$margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]" \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+set core_left $margin
+set core_right [expr {$margin + $core_width}]
+set core_bottom $margin
+set core_top [expr {$margin + $core_height}]
+
+# Columns run west to east. The register file, where the routing is densest, gets a band at a lower cell
+# density than the rest. The east column takes at least the two history memories side by side with a channel
+# in front of each and one behind for the report logic. The input stage and the lanes share what is left.
+set channel 10.8
+set regfile_width [expr {[dict get $area regfile] / ($core_height * $::env(FLOW_REGION_UTILIZATION))}]
+set history_width [expr {double([[[ord::get_db] findMaster fakeram_256x128] getWidth]) / $dbu}]
+set planned_area [tcl::mathop::+ {*}[dict values $area]]
+set east_width [expr {max($core_width * [dict get $area east] / $planned_area, 2 * $history_width + 3 * $channel)}]
+set west_width [expr {$core_width - $east_width - $regfile_width}]
+set column_left(input) $core_left
+set column_right(input) [expr {$core_left + $west_width * [dict get $area input] / ([dict get $area input] + [dict get $area lanes])}]
+set column_left(lanes) $column_right(input)
+set column_right(lanes) [expr {$core_left + $west_width}]
+set column_left(regfile) $column_right(lanes)
+set column_right(regfile) [expr {$column_right(lanes) + $regfile_width}]
+set column_left(east) $column_right(regfile)
+set column_right(east) $core_right
+
+proc snap {value grid} {
+  expr {round($value / $grid) * $grid}
+}
+
+proc macro_named {block name master} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+    utl::error FLW 1 "no $master instance named $name"
+  }
+  return $inst
+}
+
+# capture memories over their lanes, pins facing west
+set lane_width [expr {($column_right(lanes) - $column_left(lanes)) / 2}]
+foreach lane {0 1 2 3} {
+  set inst [macro_named $block u_capture.u_ram_$lane.u_macro fakeram_256x64]
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  set center [expr {$column_left(lanes) + ($lane % 2 + 0.5) * $lane_width}]
+  set x [expr {$core_left + [snap [expr {$center - $width / 2 - $core_left}] 0.432]}]
+  if {$lane < 2} {
+    place_macro -macro_name [$inst getName] -location "$x [expr {$core_top - $height}]" -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location "$x $core_bottom" -orientation MX -exact
+  }
+}
+
+# history memories east of the register file, offset so that each faces logic and not the other's pins
+set bank 0
+foreach {name orientation} {u_history.u_ram_0.u_macro R0 u_history.u_ram_1.u_macro MX} {
+  set inst [macro_named $block $name fakeram_256x128]
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  set x [expr {$core_left + [snap [expr {$column_left(east) + $channel + $bank * ($width + $channel) - $core_left}] 0.432]}]
+  if {$orientation eq "R0"} {
+    place_macro -macro_name $name -location "$x [expr {$core_top - $height}]" -orientation R0 -exact
+  } else {
+    place_macro -macro_name $name -location "$x $core_bottom" -orientation MX -exact
+  }
+  incr bank
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# halos: rows are cut around the macros
+cut_rows -halo_width_x $::env(FLOW_MACRO_HALO) -halo_width_y $::env(FLOW_MACRO_HALO)
+
+# register file region between the lanes and the SINR unit
+set region [odb::dbRegion_create $block regfile]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($column_left(regfile) * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+  [expr {round($column_right(regfile) * $dbu)}] [expr {round($core_top * $dbu)}]
+set group [odb::dbGroup_create $region regfile]
+foreach inst [$block getInsts] {
+  if {[string match u_regfile.* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+
+# pins on track: M4 on the west and east edges, M5 on the south edge, spread from the span's south or west end
+proc place_edge_pins {names edge from to} {
+  set count [llength $names]
+  set step [expr {($to - $from) / $count}]
+  set index 0
+  foreach name $names {
+    set position [expr {$from + ($index + 0.5) * $step}]
+    switch $edge {
+      west {
+        set y [expr {0.012 + round(($position - 0.012) / 0.048) * 0.048}]
+        place_pin -pin_name $name -layer M4 -location "0.048 $y" -pin_size {0.096 0.024} -force_to_die_boundary
+      }
+      east {
+        set y [expr {0.012 + round(($position - 0.012) / 0.048) * 0.048}]
+        place_pin -pin_name $name -layer M4 -location "[expr {$::die_width - 0.048}] $y" -pin_size {0.096 0.024} -force_to_die_boundary
+      }
+      south {
+        set x [expr {0.012 + round(($position - 0.012) / 0.048) * 0.048}]
+        place_pin -pin_name $name -layer M5 -location "$x 0.048" -pin_size {0.024 0.096} -force_to_die_boundary
+      }
+    }
+    incr index
+  }
+}
+
+proc bits {name first last} {
+  set names {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+# RE stream on the west, listed from the north end with RE 0 first
+set west [concat [bits s_axis_re_tdata 0 127] \
+  s_axis_re_tvalid s_axis_re_tready s_axis_re_tlast [bits s_axis_re_tuser 0 7] \
+  [bits s_axis_re_tdata 128 255]]
+place_edge_pins [lreverse $west] west $core_bottom $core_top
+
+# report stream on the east, listed from the north end
+set east [concat [bits m_axis_rpt_tdata 0 31] \
+  m_axis_rpt_tvalid m_axis_rpt_tready m_axis_rpt_tlast [bits m_axis_rpt_tuser 0 1] \
+  [bits m_axis_rpt_tdata 32 63]]
+place_edge_pins [lreverse $east] east $core_bottom $core_top
+
+# clock at the southwest corner, then reset and test
+place_edge_pins {core_clk core_rst_n test_mode scan_en} south $core_left [expr {$core_left + 4.0}]
+set scan {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+place_edge_pins $scan south [expr {$core_left + 0.1 * $core_width}] [expr {$core_right - 0.05 * $core_width}]
+
+# every pin placed, macros inside the core and apart
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+    utl::error FLW 2 "pin [$bterm getName] is not placed"
+  }
+}
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    utl::error FLW 3 "[$inst getName] lies outside the core"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      utl::error FLW 4 "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+write_db $build/floorplan.odb
+
+set report [open $build/reports/floorplan.txt w]
+puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um (%d rows)" $die_width $die_height $core_width $core_height $rows]
+puts $report [format "cells %.1f um2 (%.1f um2 with scan flops), macros %.1f um2, utilization %.1f%%" $cell_area \
+  [expr {$planned_area - $macro_area}] $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+foreach unit {input lanes regfile east} {
+  puts $report [format "%-8s x %7.2f to %7.2f um, %8.1f um2" $unit $column_left($unit) $column_right($unit) [dict get $area $unit]]
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  puts $report [format "%-28s %-16s %-3s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+close $report

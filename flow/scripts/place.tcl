@@ -1,0 +1,75 @@
+set platform $::env(FLOW_PLATFORM)
+set build $::env(FLOW_BUILD)
+read_db $build/global.odb
+source [file dirname [info script]]/libraries.tcl
+set block [ord::get_db_block]
+
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+read_sdc $::env(FLOW_SDC)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# repair at both corners
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# every supply pin on its net, the grid in one piece
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 22 "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/place.odb
+write_def $build/place.def
+
+# report
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set counts [dict create]
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+  set prefix [lindex [split [$inst getName] .] 0]
+  if {![string match u_* $prefix]} {
+    set prefix "(top, repair)"
+  }
+  dict incr counts $prefix
+}
+
+set report [open $build/reports/place.txt w]
+puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um" \
+  [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+puts $report [format "setup ss: wns %.1f ps, tns %.1f ps" [worst_slack -corner ss -max] [total_negative_slack -corner ss -max]]
+puts $report [format "hold ff (ideal clocks): wns %.1f ps, tns %.1f ps" [worst_slack -corner ff -min] [total_negative_slack -corner ff -min]]
+puts $report [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+foreach name [lsort [dict keys $counts]] {
+  puts $report [format "  %-16s %7d" $name [dict get $counts $name]]
+}
+close $report
+utl::teeFileAppendBegin $build/reports/place.txt
+report_design_area
+report_checks -path_delay max -scenes ss -group_path_count 5 -sort_by_slack -format end
+report_checks -path_delay max -scenes ss -group_path_count 5 -sort_by_slack -fields {fanout capacitance slew}
+report_checks -path_delay min -scenes ff -group_path_count 5 -sort_by_slack -format end
+utl::teeFileEnd
