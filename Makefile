@@ -15,7 +15,12 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 check-tables:
-	$(PYTHON) model/gen_rtl_tables.py --check
+	@tables=$$(mktemp -d); \
+	$(PYTHON) model/gen_rtl_tables.py --output $$tables; \
+	for table in $$tables/*.svh; do \
+	  cmp $$table rtl/$$(basename $$table) || { echo "rtl/$$(basename $$table) differs from its generator"; exit 1; }; \
+	done; \
+	echo "$$(ls $$tables | wc -l) generated tables match"
 
 check-cases:
 	$(PYTHON) model/gen_cases.py --check
