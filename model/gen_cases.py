@@ -5,19 +5,25 @@ import pathlib
 import random
 import sys
 import tempfile
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from bre_model import (
     CAPTURE_DEPTH,
+    INVALID,
     KIND_REPORT,
     RSRP_CODE_FACTOR,
+    SINR_CODE_FACTOR,
     BeamReportEngine,
     GoldSequence,
     bits,
     derotate,
+    fits32,
+    mean_of_valid,
+    outer_product,
     report_code,
+    sinr_value,
 )
 
 CASES_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -135,13 +141,14 @@ class Resource:
     step: int = 4
     estimate_shift: int = 2
     product_shift: int = 0
+    offsets: tuple = None
 
     def positions(self):
         return [self.first + n * self.step for n in range(self.count)]
 
     def records(self):
         lag_pairs = max(1, (self.count - 1) * bin(self.symbols).count("1"))
-        rsrp_offset, sinr_offset = mean_offsets(lag_pairs)
+        rsrp_offset, sinr_offset = self.offsets or mean_offsets(lag_pairs)
         return [
             map_record(self.entry, self.first, self.step, self.count, self.symbols, self.estimate_shift,
                        self.product_shift, self.panel),
@@ -239,6 +246,52 @@ def muted_imr(imr, resources, symbol):
         if bits(resource.symbols, symbol, 1):
             pilots.update(resource.positions())
     return [k for k in imr if k not in pilots]
+
+
+def steady_gain(estimate, estimate_shift):
+    # a gain of e * 2^she / sqrt(2) gives the steady estimate e
+    return estimate * 2 ** estimate_shift * SQRT_HALF
+
+
+def lane_firsts(counts):
+    # resources one after another in REs 0 and 1 of the beats, longest first
+    loads = [0, 0]
+    firsts = [0] * len(counts)
+    for n in sorted(range(len(counts)), key=lambda n: -counts[n]):
+        lane = loads.index(min(loads))
+        firsts[n] = 4 * loads[lane] + lane
+        loads[lane] += counts[n]
+    return firsts, max(loads)
+
+
+def four_squares(total, limit=2047):
+    # four values up to limit, largest first, whose squares add up to total, or None
+    for a in range(limit, 0, -1):
+        if 4 * a * a < total:
+            break
+        for b in range(a, 0, -1):
+            if a * a + 3 * b * b < total:
+                break
+            for c in range(b, 0, -1):
+                rest = total - a * a - b * b - c * c
+                if rest > c * c:
+                    break
+                if rest >= 0 and math.isqrt(rest) ** 2 == rest:
+                    return a, b, c, math.isqrt(rest)
+    return None
+
+
+def covariance_overflow(beats, sample_shift, product_shift):
+    # first beat whose sums would leave the 32-bit range, which sums those are, and the sums before it
+    sums = [0, 0, 0, 0]
+    for n, words in enumerate(beats):
+        totals = [sum(terms) for terms in zip(*(outer_product(word, sample_shift) for word in words))]
+        results = [value + (total >> product_shift) for value, total in zip(sums, totals)]
+        outside = [t for t, value in enumerate(results) if not fits32(value)]
+        if outside:
+            return n, outside, sums
+        sums = results
+    return None, [], sums
 
 
 # stimulus and expected beats
@@ -413,6 +466,20 @@ class CaseWriter:
         return [GENERATED] + self.stimulus
 
 
+def values_without_offsets(carrier, control, resources, symbols):
+    # the same occasion alone on a fresh engine with zero offsets gives the part of each value that the
+    # offsets are added to
+    scratch = CaseWriter("scratch")
+    records = [control]
+    for resource in resources:
+        records += replace(resource, offsets=(0, 0)).records()
+    scratch.configuration(carrier, records)
+    for n, words in enumerate(symbols):
+        scratch.symbol(carrier, words, last=n == len(symbols) - 1)
+    values = {resource.entry: scratch.model.history[resource.pair_id][-1] for resource in resources}
+    return values, scratch.model
+
+
 # summaries
 
 def rsrp_text(code):
@@ -509,6 +576,19 @@ def reports(outputs):
             found.append([beat[2] for beat in outputs[n:n + 5]])
             n += 5
         else:
+            n += 1 + bits(word, 26, 5)
+    return found
+
+
+def capture_headers(outputs):
+    found = []
+    n = 0
+    while n < len(outputs):
+        tuser, _, word = outputs[n]
+        if tuser == KIND_REPORT:
+            n += 5
+        else:
+            found.append(word)
             n += 1 + bits(word, 26, 5)
     return found
 
@@ -750,8 +830,206 @@ def case_sinr():
         f"DR-17: {pilots} pilots, product shift {product_shift}, A0 + A1 = {strong_sum:,} of 2^31: "
         f"RSRP code {strong_code} for I = {estimates[0]} and {weak_code} for I = {estimates[1]}"
     )
+
+    energy_octaves(writer, rng)
+    covariance_limits(writer, rng)
+    near_singular_sets(writer, rng)
     writer.end()
     return writer
+
+
+def code_middle(code, factor):
+    return round(code * 65536 / factor)
+
+
+# fraction bits below the leading one of each octave's energy sum; the top octave has bit 30 set
+OCTAVE_FRACTIONS = {31: 33, 30: 45, 29: 20, 28: 58, 27: 7, 26: 39, 25: 26, 24: 51, 23: 14, 22: 62, 21: 30, 20: 3}
+
+
+def energy_octaves(writer, rng):
+    carrier = 4
+    neighbour = (random_gain(rng, -10), random_gain(rng, -10))
+    found = {}
+    for group in ((31, 30, 29, 28), (27, 26, 25, 24), (23, 22, 21, 20)):
+
+        # lag pairs and a steady estimate on both chains for each sum, estimates up to 2047 in I and Q
+        plans = []
+        for octave in group:
+            target = (64 + OCTAVE_FRACTIONS[octave]) << (octave - 6)
+            lag_pairs = max(8, math.ceil(target / (4 * 2047 ** 2)))
+            power = target // (2 * lag_pairs)
+            i = math.isqrt(power // 2)
+            q = math.isqrt(power - i * i)
+            shift = next(shift for shift in range(7, 0, -1) if (i + q) << (shift - 1) <= 32767)
+            plans.append((octave, lag_pairs, complex(i, q), shift))
+        firsts, beats = lane_firsts([lag_pairs + 1 for _, lag_pairs, _, _ in plans])
+        resources = [Resource(10 + n, csi_rs_seed(4, 0, 50 + octave), octave, first, lag_pairs + 1, 1,
+                              estimate_shift=shift)
+                     for n, ((octave, lag_pairs, _, shift), first) in enumerate(zip(plans, firsts))]
+
+        # noise-free pilots, interference and noise on the other REs
+        length = 4 * beats
+        pilots = {k for resource in resources for k in resource.positions()}
+        imr = [k for k in range(length) if k not in pilots]
+        transmissions = [pilot_transmission(resource, (steady_gain(estimate, shift),) * 2)
+                         for resource, (_, _, estimate, shift) in zip(resources, plans)]
+        words = synthesize(rng, length, transmissions, noise=60.0, interferers=[Interferer(neighbour, imr)],
+                           noisy=imr)
+        control = control_record(imr_sample_shift=1, imr_first=0, imr_count=length, imr_symbols=1)
+
+        # offsets that put the RSRP codes 3, 5 and 7 below the largest sum's, and the SINR codes below the clamp
+        values, _ = values_without_offsets(carrier, control, resources, [words])
+        records = [control]
+        for resource, rsrp_code, sinr_code in zip(resources, (80, 77, 75, 73), (90, 85, 83, 79)):
+            rsrp, sinr = values[resource.entry]
+            offsets = (code_middle(rsrp_code, RSRP_CODE_FACTOR) - rsrp, code_middle(sinr_code, SINR_CODE_FACTOR) - sinr)
+            records += replace(resource, offsets=offsets).records()
+        writer.configuration(carrier, records)
+        writer.symbol(carrier, words, last=True)
+        writer.sync()
+
+        # exact sums in the intended octaves
+        for resource, (octave, lag_pairs, estimate, _) in zip(resources, plans):
+            entry = writer.model.entries[resource.entry]
+            energy = lag_pairs * round(abs(estimate) ** 2)
+            require(entry.sums[:2] == [energy] * 2 and not entry.saturated,
+                    f"sinr: entry {resource.entry} sums {entry.sums[:2]} for {lag_pairs} lag pairs of {estimate}")
+            require((2 * energy).bit_length() - 1 == octave, f"sinr: A0 + A1 = {2 * energy} is not in octave {octave}")
+            found[octave] = (2 * energy, lag_pairs)
+        last_report = reports(writer.outputs)[-1]
+        require(ranked_pair_ids(last_report) == list(group) and bits(last_report[1], 9, 7) == 80,
+                f"sinr: octaves {group} are not reported in order")
+    top, top_lag_pairs = found[31]
+    require(top >> 30 & 1, "sinr: the top energy sum has bit 30 clear")
+    writer.notes.append(
+        f"energy: A0 + A1 in every octave from 2^20 to 2^32, product shift 0, up to {top:,} over {top_lag_pairs} "
+        f"lag pairs; {found[30][0]:,} over {found[30][1]}"
+    )
+
+
+def covariance_limits(writer, rng):
+    carrier = 5
+    gains = (random_gain(rng, -3), random_gain(rng, -5))
+
+    def oriented(a, b):
+        i, q = (a, b) if rng.random() < 0.5 else (b, a)
+        return complex(16 * rng.choice((-1, 1)) * i, 16 * rng.choice((-1, 1)) * q)
+
+    def occasion(samples, sample_shift, product_shift):
+        beats = len(samples)
+        resource = Resource(14, csi_rs_seed(4, 1, 60), 32, 0, beats, 1)
+        control = control_record(imr_sample_shift=sample_shift, imr_product_shift=product_shift, imr_first=0,
+                                 imr_count=4 * beats, imr_symbols=1)
+        words = synthesize(rng, 4 * beats, [pilot_transmission(resource, gains)], noise=60.0,
+                           noisy=resource.positions())
+        for b, beat in enumerate(samples):
+            words[4 * b + 1:4 * b + 4] = beat
+        writer.configuration(carrier, [control] + resource.records())
+        writer.symbol(carrier, words, last=True)
+        writer.sync()
+        state = writer.model.carriers[carrier]
+        return state.covariance, state.covariance_saturated
+
+    # chain 1 = -chain 0 at full scale, sample shift 4. floor(v / 2) takes R01r down by one more than it
+    # takes R00 and R11 up in every beat, so R01r alone leaves the range. The beat is the first from 260 on
+    # whose equal steps are a sum of four squares up to 2047^2
+    for limit_beat in range(260, 300):
+        step = ((1 << 31) - 1) // limit_beat
+        magnitudes = four_squares(2 * step + 1)
+        if magnitudes and limit_beat * (step + 1) > 1 << 31:
+            break
+    require(magnitudes, "covariance: no beat where R01r alone leaves the range")
+    a, b, c, d = magnitudes
+    samples = []
+    for _ in range(limit_beat + 4):
+        chain = [oriented(a, b), oriented(c, d), oriented(a, d)]
+        samples.append([pack_re(x, -x) for x in chain])
+    leaving, outside, frozen = covariance_overflow([words[:2] for words in samples], 4, 1)
+    require(leaving == limit_beat - 1 and outside == [2],
+            f"covariance: beat {leaving} takes sums {outside} out of range")
+    covariance, saturated = occasion(samples, 4, 1)
+    require(saturated and covariance == frozen, "covariance: set not frozen before R01r leaves the range")
+    downwards = frozen
+
+    # chain 1 = -j chain 0 at full scale after two beats of weak independent chains: R00, R11 and R01i
+    # leave the range upwards together
+    samples = []
+    for _ in range(2):
+        samples.append([pack_re(complex(rng.randint(-6400, 6400), rng.randint(-6400, 6400)),
+                                complex(rng.randint(-6400, 6400), rng.randint(-6400, 6400))) for _ in range(3)])
+    for _ in range(130):
+        samples.append([pack_re(x, -1j * x) for x in (oriented(2047, 2047) for _ in range(3))])
+    leaving, outside, frozen = covariance_overflow([words[:2] for words in samples], 4, 0)
+    require(leaving is not None and {0, 1, 3} <= set(outside),
+            f"covariance: beat {leaving} takes sums {outside} out of range")
+    covariance, saturated = occasion(samples, 4, 0)
+    require(saturated and covariance == frozen, "covariance: set not frozen before it leaves the range upwards")
+    writer.notes.append(
+        f"covariance: R01r alone leaves the range downwards at beat {limit_beat} (R00 = R11 = {downwards[0]:,}, "
+        f"R01r = {downwards[2]:,} before it); R00, R11 and R01i leave it upwards at beat {leaving + 1}"
+    )
+
+
+def near_singular_sets(writer, rng):
+    carrier = 6
+    code = 60
+    resource = Resource(15, csi_rs_seed(4, 2, 61), 33, 0, 16, 1, estimate_shift=2)
+    shifts = (resource.product_shift, resource.estimate_shift, 0, 0)
+    steps = []
+    for imr_beats in (1, 2, 3, 4):
+        control = control_record(imr_first=1, imr_count=4 * imr_beats - 1, imr_symbols=1)
+        turn = cmath.exp(1j * rng.uniform(0.5, 1.1))
+        first = complex(rng.randint(200, 400), rng.randint(-300, 300))
+        second = -turn * first
+        estimates = (first, complex(round(second.real), round(second.imag)))
+        transmission = pilot_transmission(resource, tuple(steady_gain(e, resource.estimate_shift) for e in estimates))
+        data = (random_gain(rng, -10), random_gain(rng, -12))
+        words = synthesize(rng, 64, [transmission], data_gains=data, muted=range(1, 4 * imr_beats))
+        _, scratch = values_without_offsets(carrier, control, [resource], [words])
+        sums = scratch.entries[resource.entry].sums
+
+        # an interferer on chain 0 and turned on chain 1, rounded to integers, so that the determinant is
+        # only the rounding and a change of 2 in any sum moves the SINR code
+        size = math.isqrt(30000 // (4 * imr_beats)) - 1
+        for _ in range(2000):
+            samples = []
+            for _ in range(3 * imr_beats):
+                x = complex(rng.randint(-size, size), rng.randint(-size, size))
+                y = turn * x
+                samples.append(pack_re(x, complex(round(y.real), round(y.imag))))
+            used = [word for n, word in enumerate(samples) if n % 3 != 2]
+            covariance = [sum(terms) for terms in zip(*(outer_product(word, 0) for word in used))]
+            if max(abs(value) for value in covariance) > 32767:
+                continue
+            value = sinr_value(sums, covariance, len(used), shifts, 0)
+            if value == INVALID:
+                continue
+            offset = code_middle(code, SINR_CODE_FACTOR) - value
+
+            def moved(t, delta):
+                changed = list(covariance)
+                changed[t] += delta
+                return report_code(sinr_value(sums, changed, len(used), shifts, offset), SINR_CODE_FACTOR)
+
+            if all(moved(t, delta) != code for t in range(4) for delta in (-6, -4, -2, 2, 4, 6)):
+                break
+        else:
+            raise InvalidCase(f"sinr: no near-singular set over {imr_beats} beats")
+
+        for b in range(imr_beats):
+            words[4 * b + 1:4 * b + 4] = samples[3 * b:3 * b + 3]
+        offsets = (mean_offsets(resource.count - 1)[0], offset)
+        writer.configuration(carrier, [control] + replace(resource, offsets=offsets).records())
+        writer.symbol(carrier, words, last=True)
+        writer.sync()
+        require(writer.model.carriers[carrier].covariance == covariance, "sinr: near-singular set differs")
+        last_report = reports(writer.outputs)[-1]
+        require(bits(last_report[1], 16, 7) == code, f"sinr: near-singular set reports {bits(last_report[1], 16, 7)}")
+        steps.append(min(abs(moved(t, 2) - code) for t in range(4)))
+    writer.notes.append(
+        f"near-singular sets over 1 to 4 IMR beats with |sums| < 2^15: a change of 2 in any sum moves the SINR code "
+        f"by at least {min(steps)}"
+    )
 
 
 # sequence: wrong seed, untransmitted beam, per-beat limits, shared REs
@@ -930,6 +1208,43 @@ def case_capture():
     writer.sync()
     writer.symbol(0, wide_symbol(2), last=True)
     writer.sync()
+
+    # overflow whose last beats measure nothing, an arm during its drain, then an empty capture, a small
+    # one and one whose symbol is ended by a configuration packet
+    long = [Resource(3 + n, csi_rs_seed(10, 0, 43 + n), 3 + n, n, 264, 0b1101 >> (3 * n)) for n in range(2)]
+    long_gains = [(random_gain(rng, -3), random_gain(rng, -4)), (random_gain(rng, -6), random_gain(rng, -2))]
+    records = [control_record(imr_first=0, imr_count=4 * 264, imr_symbols=1)]
+    for resource in long:
+        records += resource.records()
+    writer.configuration(2, records)
+
+    def long_symbol(beats, resources, start=0):
+        transmissions = [pilot_transmission(resource, gains, start=start)
+                         for resource, gains in zip(resources, long_gains)]
+        return synthesize(rng, 4 * beats, transmissions, noise=60.0, interferers=[neighbour],
+                          data_gains=long_gains[0], muted=range(4 * 264))
+
+    first_output = len(writer.outputs)
+    writer.symbol(2, long_symbol(272, long), arm=True)
+    capture = writer.model.capture
+    require(len(capture.words) == CAPTURE_DEPTH and capture.overflow, "capture: no overflow before the last beats")
+    writer.symbol(1, narrow_symbol()[:160], arm=True)
+    writer.sync()
+    writer.symbol(2, long_symbol(4, []), arm=True)
+    writer.sync()
+    writer.symbol(2, long_symbol(6, long[:1], start=264), arm=True)
+    writer.sync()
+    writer.symbol(2, long_symbol(10, long[:1], start=270), arm=True, tlast=False)
+    writer.configuration(0, [control_record(imr_first=4, imr_count=3164, imr_symbols=0b010)])
+    writer.sync()
+    writer.symbol(1, synthesize(rng, 4, noise=60.0), last=True)
+    writer.sync()
+    writer.symbol(2, long_symbol(1, []), last=True)
+    writer.sync()
+
+    headers = [(bits(word, 3, 11), bits(word, 14, 1), bits(word, 15, 1))
+               for word in capture_headers(writer.outputs[first_output:]) if bits(word, 16, 10) == 0]
+    require(headers == [(1024, 1, 0), (0, 0, 1), (6, 0, 0), (10, 0, 0)], f"capture: headers {headers}")
     writer.end()
     return writer
 
@@ -1104,8 +1419,106 @@ def case_occasions():
         f"cc{pending} reports id 61 at {bits(first[1], 9, 7)} dB and {bits(second[1], 9, 7)} dB, "
         f"cc{claimant} its free entry 20 as id {free.pair_id}"
     )
+
+    record_slots(writer, rng)
+    pair_counts(writer, rng)
     writer.end()
     return writer
+
+
+def release_all(writer):
+    owners = {}
+    for number, entry in enumerate(writer.model.entries):
+        if entry.owner is not None:
+            owners.setdefault(entry.owner, []).append(number)
+    for carrier, numbers in sorted(owners.items()):
+        writer.configuration(carrier, [release_record(number) for number in numbers])
+
+
+def record_slots(writer, rng):
+    carrier = 6
+    release_all(writer)
+
+    # records of types 2, 3 and 4 in every slot, and entry 3's offsets in slot 3 of the first beat
+    masks = {3: 0b11111, 17: 0b10000, 12: 0b00110, 13: 0b01001}
+    firsts = {3: 0, 17: 5, 12: 1, 13: 4}
+    resources = [Resource(entry, csi_rs_seed(16, 0, 66 + n), 48 + n, firsts[entry], 12, mask, step=8)
+                 for n, (entry, mask) in enumerate(masks.items())]
+    records = [control_record(imr_first=0, imr_count=96, imr_symbols=0b11111)]
+    for resource in resources:
+        records += resource.records()
+    slots = {(bits(record, 60, 4), n % 4) for n, record in enumerate(records)}
+    require(all((kind, slot) in slots for kind in (2, 3, 4) for slot in range(4)),
+            "occasions: a record type misses a slot")
+    by_entry = {resource.entry: resource for resource in resources}
+    require(records.index(by_entry[3].records()[2]) == 3, "occasions: entry 3's offsets are not in slot 3")
+    previous = (writer.model.entries[3].rsrp_offset, writer.model.entries[3].sinr_offset)
+    writer.configuration(carrier, records)
+
+    # entry 17 has pilots in occasion symbol 4 only
+    gains = {entry: (random_gain(rng, level), random_gain(rng, level - 2))
+             for entry, level in zip(masks, (0, -2, -4, -5))}
+    neighbour = Interferer((random_gain(rng, -14), random_gain(rng, -14)))
+
+    def slot_symbol(symbol):
+        transmissions = []
+        for resource in resources:
+            if bits(resource.symbols, symbol, 1):
+                start = resource.count * bin(resource.symbols & ((1 << symbol) - 1)).count("1")
+                transmissions.append(pilot_transmission(resource, gains[resource.entry], ramp=0.02, start=start))
+        return synthesize(rng, 96, transmissions, noise=60.0, interferers=[neighbour])
+
+    for symbol in range(5):
+        writer.symbol(carrier, slot_symbol(symbol), last=symbol == 4)
+    writer.sync()
+    last_report = reports(writer.outputs)[-1]
+    rsrp = writer.model.history[by_entry[3].pair_id][-1][0]
+    offset = writer.model.entries[3].rsrp_offset
+    code = report_code(rsrp, RSRP_CODE_FACTOR)
+    unchanged = report_code(max(-32767, min(32767, rsrp - offset + previous[0])), RSRP_CODE_FACTOR)
+    require(ranked_pair_ids(last_report)[0] == by_entry[3].pair_id and code != unchanged,
+            "occasions: entry 3 is not ranked first or its new offsets leave its code unchanged")
+    late_code = newest_rsrp_code(writer, by_entry[17].pair_id)
+    require(ranked_pair_ids(last_report)[1] == by_entry[17].pair_id,
+            "occasions: entry 17 is not second, 2 dB below entry 3, with its pilots of symbol 4")
+
+    # two offsets records for entry 3 in one beat, the later one in slot 3
+    wrong = mean_offsets(11, rsrp_calibration_db=-8, sinr_calibration_db=-8)
+    right = mean_offsets(11)
+    records = [offsets_record(13, *mean_offsets(11)), offsets_record(3, *wrong),
+               sequence_record(12, by_entry[12].seed, by_entry[12].pair_id), offsets_record(3, *right)]
+    writer.configuration(carrier, records)
+    writer.symbol(carrier, slot_symbol(0), last=True)
+    writer.sync()
+    require((writer.model.entries[3].rsrp_offset, writer.model.entries[3].sinr_offset) == right,
+            "occasions: the later offsets record did not win")
+    writer.notes.append(
+        f"slots: entry 3's offsets in slot 3 give RSRP code {code} (its previous offsets {unchanged}); "
+        f"entry 17 in occasion symbol 4 only reports {late_code}"
+    )
+
+
+def pair_counts(writer, rng):
+    carrier = 7
+    release_all(writer)
+    counts = []
+
+    def occasion(records):
+        writer.configuration(carrier, records)
+        writer.symbol(carrier, synthesize(rng, 4, noise=60.0), last=True)
+        writer.sync()
+        counts.append(bits(reports(writer.outputs)[-1][0], 11, 6))
+
+    claims = [control_record()]
+    for n in range(23):
+        claims += [map_record(n, symbols=1), sequence_record(n, csi_rs_seed(17, 0, n), n)]
+    occasion(claims)
+    occasion([release_record(n) for n in range(1, 23)])
+    occasion([map_record(1, symbols=1)])
+    occasion([map_record(2, symbols=1)])
+    occasion([map_record(n, symbols=1) for n in range(3, 17)])
+    occasion([release_record(n) for n in range(1, 17)])
+    require(counts == [23, 1, 2, 3, 17, 1], f"occasions: pair counts {counts}")
 
 
 # reset: mid-symbol, history cleared, several phases, capture dropped
@@ -1239,8 +1652,88 @@ def case_report():
     history_occasion(levels[4])
     writer.ready(0)
     writer.sync()
+
+    history_extremes(writer, rng)
     writer.end()
     return writer
+
+
+def history_extremes(writer, rng):
+    carrier = 2
+    resources = [Resource(10 + n, csi_rs_seed(21, 0, 95 + n), 40 + n, 32 * (n // 2) + n % 2, 8, 1) for n in range(4)]
+    estimates = [(complex(rng.randint(200, 500), rng.randint(-400, 400)),
+                  complex(rng.randint(-400, 400), rng.randint(200, 500))) for _ in resources]
+    neighbour = (random_gain(rng, -12), random_gain(rng, -12))
+    control = control_record(filter=1, imr_first=0, imr_count=64, imr_symbols=1)
+
+    # values written to the history each occasion, None for an occasion without pilots. Values near 30,000
+    # either way give four-record sums beyond 2^15 both ways, codes 127 and 0 from the clamp and means of
+    # three records below zero
+    def rsrp(code):
+        return code_middle(code, RSRP_CODE_FACTOR)
+
+    def sinr(code):
+        return code_middle(code, SINR_CODE_FACTOR)
+
+    plan = [
+        ([30000, 2 * rsrp(70) - 30000, -30000, 4 * rsrp(64) - 2 * rsrp(70) + 30000, 30000, 30000],
+         [sinr(50)] * 6),
+        ([-30000, 30000, 3 * rsrp(68), -30000, -30000, -30000],
+         [-30000, 30000, -30000, 30000, 30000, -29000]),
+        ([rsrp(60)] * 6,
+         [30000, 2 * sinr(60) - 30000, -30000, 4 * sinr(55) - 2 * sinr(60) + 30000, 30000, -30000]),
+        ([20000, -30000, None, -2000, 30000, 3 * rsrp(72) - 28000],
+         [sinr(45), sinr(45), None, sinr(45), sinr(45), sinr(45)]),
+    ]
+    seen = set()
+    for occasion in range(6):
+        current = [replace(resource, symbols=0) if rsrp_plan[occasion] is None else resource
+                   for resource, (rsrp_plan, _) in zip(resources, plan)]
+        transmissions = [pilot_transmission(resource, tuple(steady_gain(e, resource.estimate_shift) for e in pair))
+                         for resource, pair in zip(current, estimates) if resource.symbols]
+        pilots = {k for resource in current if resource.symbols for k in resource.positions()}
+        imr = [k for k in range(64) if k not in pilots]
+        words = synthesize(rng, 64, transmissions, noise=60.0, interferers=[Interferer(neighbour, imr)], noisy=imr)
+        values, _ = values_without_offsets(carrier, control, current, [words])
+
+        records = [control] if occasion == 0 else []
+        for resource, (rsrp_plan, sinr_plan) in zip(current, plan):
+            targets = (rsrp_plan[occasion], sinr_plan[occasion])
+            offsets = (0, 0) if targets[0] is None else tuple(t - v for t, v in zip(targets, values[resource.entry]))
+            require(all(-32768 <= offset <= 32767 for offset in offsets), f"report: offsets {offsets} out of range")
+            if occasion == 0 or (rsrp_plan[occasion] is None) != (rsrp_plan[occasion - 1] is None):
+                records += replace(resource, offsets=offsets).records()
+            else:
+                records.append(offsets_record(resource.entry, *offsets))
+        writer.configuration(carrier, records)
+        writer.symbol(carrier, words, last=True)
+        writer.sync()
+
+        # written values as planned, and the cases the filter meets
+        for resource, (rsrp_plan, sinr_plan) in zip(resources, plan):
+            newest = writer.model.history[resource.pair_id][-1]
+            planned = (rsrp_plan[occasion], sinr_plan[occasion])
+            require(newest == ((INVALID, INVALID) if planned[0] is None else planned),
+                    f"report: pair {resource.pair_id} wrote {newest} in occasion {occasion}")
+            for metric in range(2):
+                stored = writer.model.history[resource.pair_id]
+                valid = [record[metric] for record in stored if record[metric] != INVALID]
+                mean = mean_of_valid(valid)
+                if len(valid) == 3 and mean < 0:
+                    seen.add((metric, "three below zero"))
+                if len(valid) == 4 and abs(sum(valid)) > 1 << 15:
+                    seen.add((metric, "four beyond 2^15", sum(valid) > 0))
+                if valid and mean < 0:
+                    seen.add((metric, "clamped to 0"))
+                if valid and report_code(mean, (RSRP_CODE_FACTOR, SINR_CODE_FACTOR)[metric]) == 127 and mean > 3000:
+                    seen.add((metric, "clamped to 127"))
+    wanted = {(metric, name) for metric in range(2) for name in ("three below zero", "clamped to 0", "clamped to 127")}
+    wanted |= {(0, "four beyond 2^15", True), (0, "four beyond 2^15", False), (1, "four beyond 2^15", True)}
+    require(wanted <= seen, f"report: history filter misses {sorted(wanted - seen)}")
+    writer.notes.append(
+        "history: values near 30,000 either way give four-record sums beyond 2^15 both ways, codes 127 and 0 "
+        "from the clamp, and three-record means below zero in both metrics"
+    )
 
 
 CASES = {
