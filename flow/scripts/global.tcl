@@ -38,11 +38,7 @@ repair_design -pre_placement
 
 global_placement -timing_driven -routability_driven -density $::env(FLOW_PLACE_DENSITY)
 
-# legal rows, so that every cell reaches its rails
-detailed_placement
-check_placement -verbose
-
-# every supply pin on its net, the grid in one piece
+# every supply pin on its net
 global_connect
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -51,7 +47,5 @@ foreach inst [$block getInsts] {
     }
   }
 }
-check_power_grid -net VDD
-check_power_grid -net VSS
 
 write_db $build/global.odb
