@@ -48,10 +48,16 @@ set_output_delay {*}$outside -max 452 $report_outputs
 set_output_delay {*}$outside -min 0 $report_outputs
 
 # Reset is asserted asynchronously and released through the two-stage synchronizer, whose flops take it at
-# their reset pins; it also clears s_axis_re_tready directly. It has no clock, so it is bounded to one period
-# from the port instead, which also holds the release to the synchronizer within a cycle, and has no hold check.
+# their reset pins; it also drops s_axis_re_tready and m_axis_rpt_tvalid directly. The input delay of 0
+# only keeps check_setup clean: the bound below replaces it.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports core_rst_n]
+set_input_delay {*}$outside 0 [get_ports core_rst_n]
+
+# The reset has no clock, so it is bounded to one period from the port, which also holds its release to
+# the synchronizer within a cycle.
 set_max_delay 904 -ignore_clock_latency -from [get_ports core_rst_n]
+
+# The asynchronous reset has no hold requirement at the synchronizer, which resolves its release.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # The test controls are held by case analysis above. Their delays serve the flow, which leaves them free so that

@@ -48,9 +48,20 @@ set_input_delay {*}$outside -min 0 [get_ports m_axis_rpt_tready]
 set_output_delay {*}$outside -max 452 $report_outputs
 set_output_delay {*}$outside -min 0 $report_outputs
 
-# The tester drives scan data and, with the synchronizer bypassed, the reset on the shift clock. Its pins and
-# the top's test routing take 40% of the period each way.
-set test_inputs [get_ports {core_rst_n test_mode scan_en scan_in[*]}]
+# The tester holds the reset inactive through a shift and, with the synchronizer bypassed, it reaches every
+# flop's reset logic. The input delay of 0 only keeps check_setup clean: the bound below replaces it.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports core_rst_n]
+set_input_delay {*}$outside 0 [get_ports core_rst_n]
+
+# The reset is bounded to one shift period from the port, as in the functional mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
+
+# No hold or removal check: the synchronizer's own flops are not selected in test_mode.
+set_false_path -hold -from [get_ports core_rst_n]
+
+# The tester drives the scan data on the shift clock. Its pins and the top's test routing take 40% of the
+# period each way.
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $test_inputs
 set_input_delay {*}$outside -max 4000 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs

@@ -41,8 +41,14 @@ name = ["core_clk"]
 driver = "BUFx4f_ASAP7_75t_L"
 load_ff = 0.0
 
-# In the functional mode the reset is asynchronous and bounded by a maximum delay of one period. In the shift
-# mode the tester drives it on the shift clock with the scan data.
+# In the functional mode the reset is asynchronous and bounded by a maximum delay of one period, so only
+# its driver and load are given. In the shift mode the tester drives it on the shift clock with the scan data.
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
 [[timing.port]]
 name = ["core_rst_n"]
 modes = ["shift"]
