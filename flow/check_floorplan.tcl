@@ -114,8 +114,15 @@ foreach inst $macros {
       incr intruders
     }
   }
-  judge [expr {$rows == 0 && $intruders == 0}] \
-    "[$inst getName] halo $::env(CHECK_HALO) um: $rows rows and $intruders cells inside"
+  # Global placement is not legal yet, and legalization keeps cells out of the halo because no row
+  # reaches into it; so a global database is held to the rows alone.
+  if {$::env(CHECK_DB) eq "global.odb"} {
+    judge [expr {$rows == 0}] "[$inst getName] halo $::env(CHECK_HALO) um: $rows rows inside"
+    puts "NOT JUDGED YET [$inst getName] halo: $intruders cells of the unlegalized placement inside"
+  } else {
+    judge [expr {$rows == 0 && $intruders == 0}] \
+      "[$inst getName] halo $::env(CHECK_HALO) um: $rows rows and $intruders cells inside"
+  }
 
   # the channel in front of the west pin edge, up to the next macro or the core edge
   set gap [expr {[$box xMin] - [$core xMin]}]
