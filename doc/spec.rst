@@ -193,6 +193,28 @@ and the three history reads (72 cycles for 24 pairs, 96 for 32), the SINR and lo
 the sorter and five report beats, plus at most one capture packet of 32 beats already on the stream.
 The bench measures the figure (``FIGURE report_latency_cycles``) against the 300-cycle limit.
 
+Floorplan
+---------
+
+The outline is a rectangle whose width is 1.5 times its height, sized so that standard cells and
+macros fill 52% of the core. The six macros take 5,618 um2 (four 16.72 x 42 um capture banks and
+two 16.72 x 84 um history banks). With the 18,678 um2 of cells of the current synthesis (run
+synth-2 in runs/) the core is 263.952 x 176.040 um and the die 266.112 x 178.200 um. The outline is
+derived again from the synthesis at RTL freeze and then fixed.
+
+Data flows west to east. The input stage sits at the west edge beside the RE pins, RE 0 at the north
+end. The four lanes follow, with the capture banks flush with the north edge (lanes 0 and 1, R0)
+and the south edge (lanes 2 and 3, mirrored in x), so that each bank's pins on its west side face
+its lane. The register file is a placement region in the middle band, adjoining the lanes on its
+west and the SINR unit on its east. The SINR unit, history, sorter, report and output sit in the
+east band; the two history banks are flush with the north and south edges and offset in x, because
+each is 84 um tall. Report pins are on the east edge; clock, reset and test pins on the south edge,
+with ``core_clk`` at the southwest corner. Every macro has a halo, and facing pin edges have channels
+of at least 10 um.
+
+Power uses M1 and M2 rails, an M5 and M6 mesh, and M8 and M9 straps, which are the block's supply
+pins. Signals use M2 to M7.
+
 Configuration limits
 --------------------
 
