@@ -18,7 +18,7 @@ Figures name the run that gave them; runs are listed in `runs/runs.rst`.
 | REs accepted a cycle, sustained | at least 4 | 4.000 | bench `case=workload`, commit ad77ea5 |
 | report latency, worst report (24 pairs) | at most 300 cycles | 130 cycles | bench `case=workload`, commit ad77ea5 |
 | bench runs on the RTL | all pass | 8 of 8 | `signoff --only function`, commit ad77ea5 |
-| constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions and taps pass | early run on the grid database, commit 4fc1bd5 |
+| constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions and taps pass (SIGNOFF PARTIAL) | early run on the global placement of synth-2, constraints of 4fc1bd5 |
 | line and branch coverage | at least 90% | passed | `signoff --only function`, commit ad77ea5 |
 | mutants, all modules | 26 of 30 | 27 of 30 (90%) | `signoff --only function`, commit ad77ea5 |
 | mutants, control logic | 14 of 20 | 17 of 20 (85%) | `signoff --only function`, commit ad77ea5 |
