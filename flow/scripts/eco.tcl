@@ -22,14 +22,21 @@ read_spef -corner ss $build/route.spef
 read_spef -corner ff $build/route.spef
 set setup_before [worst_slack -corner ss -max]
 set hold_before [worst_slack -corner ff -min]
+set slew_before [sta::max_slew_violation_count]
 
 # repair, keeping the routed cells where they are
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# Slew limits first. Without this step the final extraction found 145 inputs over the 320 ps limit, 136 of them
+# in the register file.
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_design
+# Setup repair sizes and swaps thresholds only. Its rebuffering reads trees from global routes, which after
+# detailed routing can miss a pin and stop the stage (RSZ-0074).
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -skip_buffer_removal
 
 set changed {}
@@ -64,9 +71,11 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
+# The passes are bounded as in the route stage. After 496 changed cells, three passes left 2,766, 247 and
+# 135 markers, in 16, 15 and 1 minutes.
 set violations 0
 if {[dict size $rerouted] > 0} {
-  detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 2 -verbose 1
+  detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
   set violations [drt::detailed_route_num_drvs]
 }
 set antennas [check_antennas -report_file $build/reports/eco_antennas.txt]
@@ -76,7 +85,8 @@ write_db $build/eco.odb
 
 # report
 set report [open $build/reports/eco.txt w]
-puts $report [format "before: setup ss wns %.1f ps, hold ff wns %.1f ps (route stage extraction)" $setup_before $hold_before]
+puts $report [format "before: setup ss wns %.1f ps, hold ff wns %.1f ps, slew violations %d (route stage extraction)" \
+  $setup_before $hold_before $slew_before]
 puts $report "changed cells [llength $changed], rerouted nets [dict size $rerouted]"
 puts $report "router violations $violations"
 puts $report "antenna violations $antennas"

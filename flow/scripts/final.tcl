@@ -5,9 +5,9 @@ source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/latency.tcl
 set block [ord::get_db_block]
 
-# Plain filler closes every row. Decap cells are left out: their M1 shapes, added after routing, can come too
-# close to the wires.
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain filler of both threshold flavours closes every row, since a gap takes filler of its neighbours'
+# implant. Decap cells are left out: their M1 shapes, added after routing, can come too close to the wires.
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fillers
 global_connect
 check_placement -verbose
