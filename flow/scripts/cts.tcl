@@ -4,6 +4,7 @@ read_db $build/place.odb
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/legalize.tcl
 source [file dirname [info script]]/latency.tcl
+source [file dirname [info script]]/balance.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -25,15 +26,6 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# Clock gates in SLVT at twice the drive. At SS the ICGx1 put 35 to 75 ps of slew on the root buffers of the
-# gated branches, which hold the longest insertion delays.
-set clock_gate [$db findMaster ICGx2_ASAP7_75t_SL]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
-    $inst swapMaster $clock_gate
-  }
-}
-
 # tree of SLVT buffers; the trunk gets its own rule after repair
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers -sink_clustering_enable \
@@ -52,9 +44,9 @@ foreach iterm [[$clock_port getNet] getITerms] {
   [[[$iterm getInst] getFirstOutput] getNet] setSigType CLOCK
 }
 
-# Each SRAM clock pin joins the net that feeds the nearest leaf buffer of the register tree. It is then clocked
-# a buffer ahead of its registers, which leaves its inputs' hold checks less to mend. With a buffer of its own
-# at that depth, as late as its latest register, it set the tree's longest insertion delay.
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net that feeds the nearest leaf
+# buffer of the register tree, so that it sits at its registers' depth. Joined to that net directly, its 25 fF
+# made that branch's registers up to 50 ps late.
 proc leaf_buffers {net} {
   set found {}
   set nets [list $net]
@@ -81,6 +73,8 @@ proc leaf_buffers {net} {
   return $found
 }
 
+set memory_buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
+set index 0
 foreach {pin net} $memory_pins {
   lassign [$pin getAvgXY] found x y
   set nearest ""
@@ -92,13 +86,33 @@ foreach {pin net} $memory_pins {
       set best $distance
     }
   }
-  $pin connect [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $memory_buffer clkbuf_sram_$index]
+  set clock_net [odb::dbNet_create $block clknet_sram_$index]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  $buffer setLocation [expr {$x - [$memory_buffer getWidth] - round(2 * $::env(FLOW_MACRO_HALO) * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
+  incr index
 }
 
 # Port budgets follow the built tree, so the constraints are read again with propagated clocks.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+set roots {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_0_*_regs [$inst getName]]} {
+    lappend roots $inst
+  }
+}
+if {[llength $roots] != 1} {
+  utl::error FLW 30 "expected one register tree root, found [llength $roots]"
+}
+set root [lindex $roots 0]
+set balance [balance_clock_tree $root]
 legalize
 
 # repair at both corners
@@ -110,18 +124,9 @@ set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
 legalize
 check_placement -verbose
 
-# The trunk runs from the clock pin to the register tree's root at the core's centre. It takes double width
-# and double spacing on the clock layers.
-set roots {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_0_*_regs [$inst getName]]} {
-    lappend roots $inst
-  }
-}
-if {[llength $roots] != 1} {
-  utl::error FLW 30 "expected one register tree root, found [llength $roots]"
-}
-set root [lindex $roots 0]
+# The trunk runs from the clock pin to the register tree's root at the core's centre. It takes double spacing
+# on the clock layers and double width on M6 and M7. Double width on M4 and M5 left rectangle-only markers where
+# the wide wires met their vias, which the router could not clear.
 set trunk {}
 set net [[$root findITerm A] getNet]
 while {$net ne "NULL"} {
@@ -130,7 +135,7 @@ while {$net ne "NULL"} {
   if {$driver eq "NULL"} break
   set net [[[$driver getInst] findITerm A] getNet]
 }
-create_ndr -name clock_trunk -width {M1:M3 *1 M4:M7 *2 M8:M9 *1} -spacing {M4:M7 *2}
+create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *2 M8:M9 *1} -spacing {M4:M7 *2}
 foreach net $trunk {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -166,6 +171,7 @@ puts $report [format "register tree root %s at %.1f, %.1f um; core centre %.1f, 
 puts $report "trunk nets (double width and spacing): [lmap net $trunk {$net getName}]"
 puts $report "clock buffers and gates $clock_cells, repair cells $repair_cells"
 puts $report [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+puts $report [join $balance \n]
 
 write_latencies $report {ss ff}
 puts $report [format "setup ss: wns %.1f ps, tns %.1f ps" [worst_slack -corner ss -max] [total_negative_slack -corner ss -max]]
