@@ -28,6 +28,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# tuser[7] is reserved and ignored on the RE stream (interface, RE stream packets)
+[[allow]]
+what = "unread_input"
+names = ["s_axis_re_tuser[7]"]
+reason = "reserved bit of the RE stream's tuser, ignored by the specification"
+
 # the reset is asserted asynchronously and released through the two-flop synchronizer
 [[crossing]]
 scheme = "reset"

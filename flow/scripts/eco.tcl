@@ -69,6 +69,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The clock port's net is routed again on the default rule. In full-1 the router's repair of its Rect Only
+# markers under the trunk's rule left the pin open, with no router violation reported.
+set port_net [[$block findBTerm core_clk] getNet]
+$port_net setNonDefaultRule NULL
+if {[$port_net getWire] ne "NULL"} {
+  odb::dbWire_destroy [$port_net getWire]
+}
+dict set rerouted [$port_net getName] 1
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
 # The passes are bounded as in the route stage. After 496 changed cells, three passes left 2,766, 247 and

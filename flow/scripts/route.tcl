@@ -6,6 +6,10 @@ if {![grt::have_routes]} {
   utl::error FLW 50 "groute.odb holds no global routes"
 }
 
+# The clock port's own net, 2.5 um from the pin to its buffer, takes the default rule. With the trunk's rule
+# its wire at the M5 pin on the die's edge left six Rect Only markers in full-1.
+[[[ord::get_db_block] findBTerm core_clk] getNet] setNonDefaultRule NULL
+
 # The router's passes are bounded, so that a route that does not converge still ends in a database whose
 # violations sign-off can count. At 60% an earlier placement had 63,584 violations after the first pass,
 # 22,447 after the third (100 minutes on six threads, most of them on M2) and 437 after the fourth.
