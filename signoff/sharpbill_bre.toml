@@ -34,6 +34,20 @@ what = "unread_input"
 names = ["s_axis_re_tuser[7]"]
 reason = "reserved bit of the RE stream's tuser, ignored by the specification"
 
+# Synthesis keeps the log units' fraction registers under the SINR unit's names (energy_log, form_log) and
+# drops register bits that never leave zero: the top bits of the history's thirds and of the sorter's scaled
+# values, and bit 44 of the sorter's pair codes. The final netlist's check of the RTL found them unpartnered.
+[[retimed]]
+registers = ["u_sinr.u_energy_log.fraction_q", "u_sinr.u_form_log.fraction_q", "u_sorter.code_pair[44]",
+  "u_sorter.insert_pair[44]", "u_history.rsrp_third[34]", "u_history.rsrp_third[35]",
+  "u_history.rsrp_third[36]", "u_history.rsrp_third[37]", "u_history.rsrp_third[38]",
+  "u_history.rsrp_third[39]", "u_history.sinr_third[34]", "u_history.sinr_third[35]",
+  "u_history.sinr_third[36]", "u_history.sinr_third[37]", "u_history.sinr_third[38]",
+  "u_history.sinr_third[39]", "u_sorter.rsrp_scaled[30]", "u_sorter.rsrp_scaled[31]",
+  "u_sorter.rsrp_scaled[32]", "u_sorter.sinr_scaled[31]", "u_sorter.sinr_scaled[32]",
+  "u_sorter.sinr_scaled[33]"]
+reason = "merged into the registers that they feed, or removed as constant, by synthesis"
+
 # the reset is asserted asynchronously and released through the two-flop synchronizer
 [[crossing]]
 scheme = "reset"
