@@ -27,8 +27,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The cut pitch keeps the V6, V7 and V8 arrays at the deck's spacing, which pdngen's defaults break.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+# The cut pitch keeps the V6, V7 and V8 arrays at the deck's spacing, which pdngen's defaults break. The
+# stack from M6 to M9 is held to four columns, because a full stack spans the M9 strap and its M7 landing
+# breaks the deck's maximum M7 width of 0.64 um. Four 0.288 um V6 cuts at 0.114 um give a 0.63 um landing.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # memories: their M4 supply bars meet M5 stripes over each macro
