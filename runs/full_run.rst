@@ -4,7 +4,9 @@ full-1: the first whole run
 ``make signoff THREADS=8`` on a clean checkout, first at a80a970 and, after the reset constraint below,
 again at 833e1cb; content hashes kept synthesis, floorplan, scan swap and power grid from the first
 start. Before the route stage began, the clone took route.tcl of 9b268c1 and eco.tcl of 3de1849 (the
-bounds on the router's passes); every other input is that of 833e1cb. RTL of 66c02e1 (frozen),
+bounds on the router's passes). After detailed routing it moved to 1d03e01 and then cabc62f for the
+ECO and final stages below, with the clock tree stage of 1d03e01 kept so that the routed database
+stood. RTL of 66c02e1 (frozen),
 ``ENTRIES = 24``, eight threads.
 
 Synthesis and floorplan
@@ -89,5 +91,149 @@ six on M4 and three on M5; no antenna violation (ASAP7's technology LEF has no a
 For comparison, the earlier placement (old RTL, 60%, six threads) gave 63,584, 24,246, 22,447 and 437
 after its first four passes and ended at 15.
 
-The ECO stage started on the routed database at the end of the session and did not finish, so the
-final database, GDS and the sign-off run were not reached.
+ECO
+---
+
+The first ECO start (eco.tcl of 3de1849) stopped in setup repair with RSZ-0074, a rebuffering move that
+builds its tree from global routes and found a pin missing from one (``u_sinr.report_phase[2]``'s
+output net). The stage now repairs slew first, sizes and swaps thresholds for setup without
+rebuffering or cloning, and mends hold with buffers (1d03e01). The clone took that commit; content
+hashes kept every stage through detailed routing (synthesis was rerun for the new design.json and gave
+a byte-identical netlist).
+
+Read with the route stage's SPEF: setup at SS -63.0 ps, hold at FF -6.4 ps, 191 slew violations by
+OpenSTA's count (repair_design, with wire-load estimates for the unextracted nets, found 11 and buffered
+them with 13 cells). Setup repair: 83 endpoints, 61 cells resized and 47 pin swaps, WNS -63.0 to -17.5
+ps, all on ``u_sinr.form_sums``. Hold repair: 1,023 endpoints, 936 buffers, +10.0 ps. 999 changed
+cells, 2,008 nets rerouted. Router violations after each pass: 3,029, 180, 141, 13, 1, 1, 0; the nine
+Rect Only markers of the route stage went with them. Runtime 3,202 s.
+
+Final database and the open clock pin
+-------------------------------------
+
+The first final start stopped reading its own SPEF (STA-1670): the extraction gave ``core_clk``, the
+clock port's net, an empty connection section. The stage now names such nets and reads the rest
+(cabc62f). The sign-off run on that layout then showed why: lvs and routing found ``core_clk`` open
+between its M5 pin on the die's south edge and the port buffer (``clock_port_buffer46196/A on M1 at
+1.593 2.565 um does not reach port core_clk``), and every timing, power and drop check stopped on the
+same SPEF line. The route stage had left its nine Rect Only markers on that net, six of them at the pin
+under the trunk's double-width rule, and the ECO's router cleared them by rerouting the net and leaving
+it open, with no violation reported. The route stage now takes the rule off the port's 2.5 um net, and
+the ECO routes it again on the default rule (20bb2ea). The clone took the ECO script of that commit
+(its route stage kept cabc62f's, so the routed database stood) and ran the ECO again: the same repair,
+2,009 nets rerouted, router violations 3,032, 177, 145, 13, 1, 0, runtime 3,530 s.
+
+Filler of both threshold flavours closes the rows. 145,358 cells, SLVT 2.6%, 64% of the core; no net
+left without pins. Runtime 536 s; GDS 51 s.
+
+.. list-table:: Final database, own extraction
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew
+     - Slack
+   * - SS
+     - 270.7 to 378.1 ps, mean 314.9
+     - 107.4 ps
+     - setup -61.8 ps, TNS -1,286 ps (``u_sinr.form_sums``, ``u_regfile.stream_slice[0].add_operand``)
+   * - FF
+     - 192.8 to 293.2 ps, mean 224.8
+     - 100.4 ps
+     - hold +7.9 ps
+
+The setup misses are the gated-branch skew of the clock tree section; the ECO's sizing does not reach
+them.
+
+Sign-off run
+------------
+
+``signoff run signoff/sharpbill_bre.toml -j 8 --record --out build/signoff/full`` on that final
+database, with the configuration of c6c2cb3 (the [[allow]] of ``s_axis_re_tuser[7]`` and the [[retimed]]
+registers below). The clone lies outside the project's own folder, so the lock check had nothing to
+compare (N/A). Verdict: SIGNOFF FAIL, 22 checks passed; routing, drc, slack, clocks and electrical
+failed, each failing item now in ``signoff/pending``. Figures recorded by ``--record``
+(runs/signoff.csv, written by the sign-off command): synthesis 116,099 cells by its count, die 42,924
+um2, core 42,016 um2, cell area 20,969 um2, wire 1,033,300 um, power 96.498 mW, setup slack -0.0618 ns,
+hold slack +0.0098 ns, 77,893 timed endpoints.
+
+Passed: design, size, bench (14 of 14), structure, placement, coverage, equiv (6 of 6), lvs (7 of 7),
+gatesim (22 of 22: the eleven bench runs on the synthesized and on the final netlist, test_mode runs
+included), crossings, power, grid, mutants, parasitics, ir (VDD 2.41%, VSS 2.52% worst static drop
+against 3%), macros, corners, rtl, exceptions, constrained, sdc.
+
+- drc: rule M7.W.2, 87 markers in the 89 of 442 windows that the deck ran; every one an M7 landing
+  1.542 um wide in a power-grid via stack from M6 to M9 (the limit is 0.64 um). 28,682 markers lie in 17
+  rules that the kit's stock blocks break too, which the check does not judge.
+- electrical: slew over 320 ps at 18 pins at SS, 36 at TT and 51 at FF, in both modes; worst
+  ``place41567/A`` at 361.4 ps (SS) and ``u_sinr._4332_/B`` at 354.1 ps (FF).
+- slack: setup at SS in func, -61.8 ps, 54 of 38,860 endpoints missing by 1.293 ns in all; the worst path
+  runs from ``u_sinr.report_phase[1]`` (clock at 327.4 ps) to ``u_sinr.form_sums[16]`` behind
+  ``u_sinr.u_form_gate`` (clock at 265.1 ps). Hold is met at every corner in both modes.
+- routing: five M4 spacing violations between ``_061282_`` and the trunk net ``net46195`` (near 96.7
+  to 101.8, 70.9 um) and three Rect Only markers on the trunk net ``delaynet_50_core_clk`` beside the
+  register tree's root, all under the clock tree stage's former double width on M4 (the router's own
+  count was 0; sign-off holds nets with a rule to the LEF's spacing).
+- clocks: port skew 51.9 ps at SS against 45.2 ps, 2 of 437 port registers over
+  (``u_history.record_valid[125]`` at 366.8 ps against the mean of 314.9 ps); 51.1 ps at TT, 51.6 ps at
+  FF.
+
+Two findings of an earlier sign-off run on the first final database (the one with the open clock pin,
+whose timing checks could not run) were fixed before this one: the unread input
+``s_axis_re_tuser[7]``, which the interface reserves and ignores, now under [[allow]] (20bb2ea); and
+the rtl check's 44 registers without a partner (the log units' fraction registers, which synthesis
+keeps under the SINR unit's names, and register bits that never leave zero) with 68 registers behind
+them unproved, now under [[retimed]] (c6c2cb3); rtl then passed, with 160 of 58,304 compare points
+resting on random runs. The trunk rule of 000412c and later widens only M6 and M7.
+
+full-2: the balanced clock tree
+===============================
+
+``make signoff`` in a clone of 000412c, whose stages through placement were copied from full-1 and
+kept by their content hashes (the same inputs), so the run began at the clock tree. Before detailed
+routing the clone moved to c6c2cb3 (the clock port net's rule, the configuration); the clock tree and
+global route stages are those of 000412c. Eight threads, shared with full-1's ECO and sign-off runs for
+most of its time, so its runtimes are long.
+
+Clock tree
+----------
+
+About 48 minutes (2,874 s from the stage's hash to its log's end; the make that started it was stopped
+before it wrote the runtime). Balance (``flow/scripts/balance.tcl``): the register tree's four delay
+buffers removed; pass 1 moved 50 clock inputs up past macro-tree delay buffers (target 347.9 ps); passes
+2 and 3 added 1,529 and 677 buffers (targets 354.9 and 356.8 ps), 2,206 in all. After repair and
+legalization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew
+     - SRAM clock pins
+   * - SS
+     - 331.5 to 375.6 ps, mean 353.0
+     - 44.1 ps
+     - 331.5 to 351.8 ps
+   * - FF
+     - 234.9 to 265.7 ps, mean 248.3
+     - 30.7 ps
+     - 240.0 to 250.8 ps
+
+Skew is within the specification's 80 ps at both corners (full-1: 125.4 and 117.2 ps); insertion at SS
+misses 350 ps by 25.6 ps (full-1: 59.1 ps). Repair began at -56.5 ps with 3,993 endpoints (TNS
+-86,532 ps) and ended at -0.108 ps; the balance buffers lengthen each branch's own part of the clock
+path, where the 5% derates act, so more endpoints start negative than in full-1 (1,546). Hold repair
+found 10,808 endpoints at FF and inserted 10,750 buffers (full-1: 8,684), leaving -27.9 ps, TNS
+-8,066 ps, on scan inputs; 10,783 repair cells in all, 141,363 cells, 63%, SLVT 3.8%. Setup at SS
+-0.5 ps.
+
+Global routing
+--------------
+
+No overflow: 1,768,395 of 5,063,737 tracks (34.9%). Setup repair with the global routes' parasitics
+began at -93.0 ps (3,721 endpoints) and ended at -0.335 ps; hold repair began at -34.5 ps (3,836
+endpoints, TNS -9,942 ps) and inserted 5,544 buffers to +10.0 ps. After the routes were brought up to
+date: setup at SS -16.9 ps, TNS -320.5 ps (``u_sinr.stage0_scaled``, ``u_sinr.covariance_scaled``),
+hold at FF +9.2 ps; 5,643 repair cells. full-1 read -68.1 ps here. Runtime 8,851 s, most of it in hold
+repair.

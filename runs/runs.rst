@@ -67,14 +67,62 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - 23,808
      - placement_timing.rst
    * - full-1
-     - 2026-12-21
-     - 66c02e1 (clean checkouts of a80a970, then 833e1cb)
-     - detailed routing, 9 violations after ten passes; ECO not finished
-     - -68.1 (tree -0.2, placement -3.0)
-     - -1,033 (tree -0.2, placement -5.2)
-     - +8.9 (tree -66.2)
+     - 2026-12-21 to 22
+     - 66c02e1 (clean checkouts of a80a970, then 833e1cb; ECO and final of 20bb2ea and cabc62f)
+     - whole sign-off, SIGNOFF FAIL (routing, drc, slack, clocks, electrical)
+     - -61.8 (sign-off; global route -68.1, tree -0.2, placement -3.0)
+     - -1,293 (sign-off)
+     - met at every corner (sign-off)
      - none
-     - 9 (router)
-     - 142,236 (tree)
-     - 26,685
+     - M7.W.2, 87 in 89 of 442 windows
+     - 145,358 (final)
+     - 26,757
+     - full_run.rst
+   * - ct-0
+     - 2026-12-22
+     - 66c02e1 (full-1 placement)
+     - clock tree, no repair (tree builder alone)
+     - -69.9
+     - -37,149
+     - -56.8
+     - n/a
+     - n/a
+     - 128,384
+     - n/a
+     - clock_tree.rst
+   * - ct-2
+     - 2026-12-22
+     - 66c02e1 (full-1 placement)
+     - clock tree balanced, all late branches moved up; no repair
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - not counted
+     - n/a
+     - clock_tree.rst
+   * - ct-3
+     - 2026-12-22
+     - 66c02e1 (full-1 placement)
+     - clock tree balanced as in 000412c; no repair
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - not counted
+     - n/a
+     - clock_tree.rst
+   * - full-2
+     - 2026-12-22
+     - 66c02e1 (clone of 000412c, then c6c2cb3 from detailed routing; stages through placement kept from full-1)
+     - FULL2_STAGE
+     - -0.5 (tree), FULL2_GROUTE_WNS (global route)
+     - -0.9 (tree)
+     - -27.9 (tree), +10.0 (global route repair)
+     - FULL2_OVERFLOW
+     - FULL2_DRC
+     - 141,363 (tree)
+     - 26,539
      - full_run.rst

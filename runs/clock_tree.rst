@@ -1,0 +1,69 @@
+Clock tree balance: runs ct-0 to ct-3
+=====================================
+
+All four start from the placed database of full-1 (RTL of 66c02e1) and stop before timing repair, so
+their figures are the tree's own. Each ran the clock tree stage of the work tree up to its first
+legalization (SRAM clock pins joined through a buffer of their own, clock gates as synthesized), with
+placement parasitics and the clock wires at M5's resistance; latencies are read per register and SRAM
+clock pin, midway between early and late arrival, as the stage's report gives them.
+
+ct-0: the tree builder alone
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Options
+     - SS insertion
+     - SS skew
+     - FF skew
+   * - stage's own (``-sink_clustering_enable``)
+     - 295.4 to 381.9 ps, mean 336.9
+     - 86.5 ps
+     - 67.3 ps
+   * - with ``-balance_levels``
+     - the same to 0.1 ps
+     - 86.5 ps
+     - 67.3 ps
+   * - with ``-num_static_layers 6``
+     - 304.4 to 403.2 ps
+     - 98.8 ps
+     - 94.5 ps
+   * - with ``-sink_clustering_size 10 -sink_clustering_max_diameter 30``
+     - 297.5 to 383.8 ps
+     - 86.3 ps
+     - 71.2 ps
+
+The 205 clock gates sit on a macro tree of their own (CTS-0011, "for macros has 205 sinks") and the
+6,329 free registers on the register tree. The tree builder matched the two with 53 delay buffers: a
+chain of three on the register tree's trunk (about 65 ps at SS) and chains of up to five in the macro
+tree. Free registers came out between 321.4 and 368.6 ps, gated ones between 295.4 and 381.9 ps. The
+latest gated branches were small configuration tables behind five delay buffers
+(``u_input.u_config.g_entry[19].u_offsets_gate``, 381.1 ps); the earliest were large gates near the
+macro tree's root (``u_input.u_input_gate``, 298.9 ps). In full-1, timing repair and the legalization
+after it took the same tree to 125.4 ps of skew and 409.1 ps of insertion.
+
+ct-1 to ct-3: balancing after the tree
+--------------------------------------
+
+A step after the tree (``flow/scripts/balance.tcl``) groups the registers by their clock gate, or by
+their leaf buffer where none, and puts SLVT buffers (BUFx4f) in front of each early group; late
+groups move their clock input up past the macro tree's delay buffers.
+
+- ct-1: every tree-builder delay buffer removed, target the latest group. 2,865 buffers; SS 348.1 to
+  375.3 ps, skew 27.2 ps; FF skew 33.3 ps (before legalization). Collapsing the macro tree's chains put
+  their loads on one net each, and large gated groups came out later than before (the input gate from
+  298.9 to 342.7 ps).
+- ct-2: only the trunk's chain removed, every group later than the latest free leaf moved up (167
+  delay buffers passed). 862 buffers; SS 299.8 to 369.8 ps, mean 315.4 ps, skew 70.0 ps; FF skew 58.2
+  ps. The moved clock inputs loaded the macro tree's upper nets, and the large gated groups, which
+  have no delay buffer above them, became about 30 ps later (``u_covariance.g_set[1]`` from 327.6 to
+  359.3 ps).
+- ct-3 (000412c): as ct-2, but the target is the latest free leaf or gated group of at least 100
+  registers, so that only small groups move (50 delay buffers passed). 2,218 buffers; after
+  legalization SS 341.2 to 369.8 ps, mean 352.5 ps, skew 28.5 ps; FF 235.1 to 264.1 ps, skew 29.0 ps.
+
+ct-3 meets the skew limit with room, and misses insertion at SS by about 20 ps. The large gated
+groups set the floor: the registers under ``u_regfile.stream_slice[0].u_lag.u_operand_gate`` (107)
+reach 341.7 ps in ct-0 already, through the macro tree, an ICGx1 and four levels of their own tree.
+A faster gate cell or a shallower tree below the large gates is the next step for insertion.

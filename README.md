@@ -5,7 +5,7 @@ flat ASAP7 hard macro, `sharpbill_bre`, clocked at 1105.92 MHz (904 ps). It take
 elements four a cycle on a 256-bit AXI4-Stream, measures the configured beam pairs of up to eight
 component carriers, and reports the best pairs on a 64-bit AXI4-Stream within 300 cycles of an
 occasion's last RE. Six SRAMs hold pilot capture and beam history. The design is not signed off:
-it has been taken through detailed routing so far.
+the whole sign-off has run to its verdict on run full-1, and its misses stand in `signoff/pending`.
 
 ![Detailed placement of full-1 (frozen RTL): register-file region outlined, capture SRAMs north and south over the lanes, history SRAMs in the east band](doc/layout.png)
 
@@ -13,29 +13,36 @@ it has been taken through detailed routing so far.
 
 Figures name the run that gave them; runs are listed in `runs/runs.rst`. Function figures come from
 `signoff run ... --only lock,design,bench,coverage,mutants` on the frozen RTL (66c02e1) with the
-bench of d27489a (run fn-3).
+bench of d27489a (run fn-3); the layout figures from full-1, whose sign-off run read the final
+database of the ECO script of 20bb2ea and the configuration of c6c2cb3, and from full-2 (clock tree
+balance of 000412c) where marked.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| REs accepted a cycle, sustained | at least 4 | 4.000 | bench `case=workload`, fn-3 |
-| report latency, worst report (24 pairs) | at most 300 cycles | 125 cycles | bench `case=workload`, fn-3 |
-| bench runs on the RTL | all pass | 11 of 11 (24.8 s) | fn-3 |
+| REs accepted a cycle, sustained | at least 4 | 4.000 | bench `case=workload`, fn-3 and full-1 |
+| report latency, worst report (24 pairs) | at most 300 cycles | 125 cycles | bench `case=workload`, fn-3 and full-1 |
+| bench runs on the RTL | all pass | 11 of 11 | fn-3, full-1 |
+| bench runs on the synthesized and final netlists | all pass | 22 of 22 | full-1 sign-off (gatesim) |
 | line and branch coverage | at least 90% | 100% lines, 99.5% branches | fn-3 |
-| mutants, all modules | at least 85% | 29 of 30 (96.7%) | fn-3 |
-| mutants, control logic | at least 85% | 19 of 20 (95%) | fn-3 |
-| control outputs known after reset (Icarus, four-state) | no X or Z | passed, 13,020 cycles | `make four-state` on 994b958 |
+| mutants, all modules and control logic | at least 85% | 29 of 30 (96.7%), 19 of 20 (95%) | fn-3; full-1 sign-off passes mutants |
+| control outputs known after reset (Icarus, four-state) | no X or Z | passed | `make four-state`, full-1 own checks |
 | cells at synthesis | at most 1.5 x 100,000 | 116,105 | full-1 |
 | starting utilization, outline | 52%, 1.5:1 | 52.6%, core 250.992 x 167.400 um, die 253.152 x 169.560 um | full-1 floorplan |
-| clock insertion at the floorplan (estimate) | 80 ps trunk + 240 ps tree, at most 350 ps | 118.0 ps trunk (over) + 169.0 ps tree + 24.0 ps driver = 311.1 ps | full-1 floorplan |
 | setup slack at SS after placement | within 45 ps of the period | -3.0 ps | full-1 |
-| clock insertion after the tree, every sink | at most 350 ps at every corner | SS 283.7 to 409.1 ps, FF 201.7 to 319.0 ps (missed) | full-1 clock tree |
-| clock skew after the tree | at most 80 ps | SS 125.4 ps, FF 117.2 ps (missed) | full-1 clock tree |
-| setup slack at SS after the tree | met | -0.2 ps after repair | full-1 clock tree |
-| hold slack at FF after the tree | met | -66.2 ps, TNS -2,449 ps, on scan inputs (missed) | full-1 clock tree |
-| global routing overflow | none | none | full-1 global route |
-| setup and hold after global routing | met | setup at SS -68.1 ps (u_sinr.form_sums), hold at FF +8.9 ps | full-1 global route |
-| detailed routing | no violation | 9 router markers (Rect Only, M4 and M5) after ten passes, 1,032,255 um | full-1 route |
-| DRC, LVS, IR drop, power, whole sign-off | see the specification | not reached (the ECO stage did not finish) | full-1 |
+| clock insertion, every sink | at most 350 ps at every corner | tool's tree: SS 283.7 to 409.1 ps (full-1); balanced: SS 331.5 to 375.6 ps, FF 234.9 to 265.7 ps (missed at SS) | full-1, full-2 clock tree |
+| clock skew | at most 80 ps | tool's tree: SS 125.4 ps (full-1); balanced: SS 44.1 ps, FF 30.7 ps | full-1, full-2 clock tree |
+| final clock tree, own extraction | 350 ps, 80 ps | SS 270.7 to 378.1 ps, skew 107.4 ps; FF skew 100.4 ps (missed) | full-1 final (tool's tree) |
+| global routing overflow | none | none | full-1 |
+| detailed routing | no violation | router 0 after the ECO; sign-off routing check below | full-1 |
+| setup at SS, sign-off | met | -61.8 ps, 54 of 38,860 endpoints, all `u_sinr.form_sums` (gated-branch skew) | full-1 sign-off |
+| hold at every corner, sign-off | met | met | full-1 sign-off |
+| slew | at most 320 ps | 18 pins over at SS, 51 at FF (worst 361 ps) | full-1 sign-off |
+| DRC | clean | M7.W.2, 87 markers in 89 of 442 windows (power grid via landings; fixed in 092ac54, not yet run) | full-1 sign-off |
+| LVS, equivalence with synthesis and RTL | pass | pass | full-1 sign-off |
+| IR drop, static | at most 3% | VDD 2.41%, VSS 2.52% | full-1 sign-off |
+| routing check | no violation | 5 M4 spacing and 3 M4 Rect Only markers on trunk nets under the former double width on M4 | full-1 sign-off |
+| power at TT | see the specification | 96.5 mW | full-1 sign-off |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, slack, clocks, electrical fail; 22 checks pass | full-1 |
 
 ## Status
 
@@ -44,29 +51,33 @@ Closed:
   (`doc/design_review.rst`, DR-1 to DR-17);
 - the bit-accurate reference model and the generated bench cases;
 - the full RTL at `ENTRIES = 24`, frozen at 66c02e1 (`doc/spec.rst`, RTL freeze), and the
-  self-checking testbench, whose eleven runs pass, with coverage and mutant bars met;
-- constraints for the `func` and `shift` modes; the flow through detailed placement with placed setup
-  slack at SS within 45 ps of the period (runs/placement_timing.rst); the flow through global placement,
-  the floorplan check, the four-state check and the early sign-off run in CI;
-- the flow after placement: 16 scan chains stitched by placement, clock tree, global and detailed
-  routing, ECO, final database, netlist and GDS, and `make signoff`.
+  self-checking testbench, whose eleven runs pass on the RTL and on both netlists, with coverage and
+  mutant bars met;
+- constraints for the `func` and `shift` modes; the flow through global placement, the floorplan check,
+  the four-state check and the early sign-off run in CI;
+- the flow after placement: 16 scan chains stitched by placement, clock tree with branch balancing,
+  global and detailed routing, ECO, final database, netlist and GDS, and `make signoff`, which has run
+  to its verdict (full-1, runs/full_run.rst);
+- clock skew: the balancing step after the tree (runs/clock_tree.rst) takes the skew from 86.5 ps
+  before repair (125.4 ps after) to 28.5 ps before repair and 44.1 ps after (full-2).
 
-Open:
+Open (each miss of the whole run stands in `signoff/pending` with its figure):
+- Setup at SS: -61.8 ps on `u_sinr.form_sums` in full-1, whose clock tree is the tool's; the capture
+  behind `u_sinr.u_form_gate` is clocked 62 ps ahead of the launch. full-2, with the balanced tree,
+  reads -16.9 ps after global routing (`u_sinr.stage0_scaled`, `u_sinr.covariance_scaled`) and is in
+  detailed routing.
+- Clock insertion: 375.6 ps at SS after the balanced tree (full-2) against 350 ps; the large gated
+  branches (four levels below an ICG reached through the clock-gate macro tree) set the floor. Port
+  skew in full-1: 51.9 ps against 45.2 ps at two port registers.
+- DRC M7.W.2 at the power grid's M6-to-M9 via stacks (full-1); the four-column stacks of 092ac54 clear
+  it on the grid alone and have not been through a whole run, nor has their IR drop been read.
+- Slew: 18 pins over 320 ps at SS, 51 at FF (full-1); the ECO's slew repair reads wire-load estimates.
+- Routing check: eight M4 markers on trunk nets under the clock tree stage's former double width on M4
+  (full-1); the rule now widens M6 and M7 only.
+- The whole sign-off has not yet passed on a layout with the balanced tree (full-2), so the figures
+  above mix full-1's verdict with full-2's tree and global route.
 - Size. 116,105 cells at synthesis against about 50,000 planned; the input stage (34,944) and the
   register file (32,411) are the largest units (runs/first_synthesis.rst, runs/area_and_floorplan.rst).
-- The whole `make signoff` has not run to its verdict. Run full-1 (runs/full_run.rst) finished
-  detailed routing with 9 router markers after ten passes (108 minutes for the stage on eight
-  threads); the ECO stage, final database, GDS, the sign-off run itself, the pending list of its misses
-  and the own checks on the final database are still to come.
-- Setup after global routing: -68.1 ps at SS on the SINR unit's form stage. The path's logic takes
-  800 ps; the miss is clock skew, with the launching `report_phase` register on a free branch at
-  337.8 ps and the capturing `form_sums` behind its clock gate at 269.8 ps. Balancing the gated
-  branches (the tree builder's level balancing, or delay at the gated roots) is the next fix.
-- Clock tree: insertion (409 ps at SS against 350) and skew (125 ps against 80) miss, with gated
-  branches unbalanced against free ones; the hold repair after the tree left -66 ps at FF on scan
-  inputs between gated and free branches (mended at global routing), and added 13,860 cells (142,236
-  cells, 63%). The trunk
-  estimate at the floorplan is over its 80 ps share.
 - The history wrapper's posted-write forwarding is not reached by any report order (a mutant there
   survives); a mutant of the combiner's `partial_valid` survives and is believed equivalent, unproved.
 
