@@ -7,7 +7,7 @@ component carriers, and reports the best pairs on a 64-bit AXI4-Stream within 30
 occasion's last RE. Six SRAMs hold pilot capture and beam history. The design is not signed off:
 the whole sign-off has run to its verdict on run full-1, and its misses stand in `signoff/pending`.
 
-![Detailed placement of full-1 (frozen RTL): register-file region outlined, capture SRAMs north and south over the lanes, history SRAMs in the east band](doc/layout.png)
+![Final database of full-1 (frozen RTL), cells and filler drawn by flow/scripts/picture.py, wires not drawn: register-file region outlined, capture SRAMs north and south over the lanes, history SRAMs in the east band](doc/layout.png)
 
 ## Targets and results
 
