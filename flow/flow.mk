@@ -203,7 +203,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.sha
 signoff: $(FLOW_BUILD)/final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_DB=final.odb CHECK_TREE_DB=final.odb || status=1; \
+	$(MAKE) --no-print-directory -k own-checks CHECK_DB=final.odb CHECK_TREE_DB=final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=final.odb || status=1; \
 	exit $$status
 
