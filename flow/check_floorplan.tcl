@@ -267,11 +267,12 @@ judge [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
   "[llength $scan_flops] scan flops on scan_en, [llength $plain] flops without scan [lrange $plain 0 4]"
 
 # Chains: each scan_in port reaches its scan_out port from SI to QN, with buffers and inverters between stages.
-# The next stage is the one SI, or the scan_out port, that a net reaches through at most three of them.
+# The next stage is the one SI, or the scan_out port, that a net reaches through at most 40 of them: hold
+# repair strings up to a few dozen buffers on a scan input.
 proc next_stage {net port} {
   set nets [list $net]
   set found {}
-  for {set depth 0} {$depth <= 3 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth <= 40 && [llength $nets] > 0} {incr depth} {
     set further {}
     foreach net $nets {
       if {$port in [$net getBTerms]} {
@@ -305,8 +306,10 @@ set stitched 0
 for {set chain 0} {$chain < $::env(CHECK_CHAINS)} {incr chain} {
   incr stitched [scan_in_used $block $chain]
 }
-if {$stitched == 0} {
+if {$stitched == 0 && $::env(CHECK_DB) in {floorplan.odb scan.odb pdn.odb global.odb}} {
   puts "NOT JUDGED YET scan chains: no scan_in port reaches a scan flop, the chains are not stitched"
+} elseif {$stitched == 0} {
+  judge 0 "scan chains: no scan_in port reaches a scan flop"
 } else {
   set visited [dict create]
   set lengths {}
