@@ -186,6 +186,28 @@ keeps under the SINR unit's names, and register bits that never leave zero) with
 them unproved, now under [[retimed]] (c6c2cb3); rtl then passed, with 160 of 58,304 compare points
 resting on random runs. The trunk rule of 000412c and later widens only M6 and M7.
 
+Own checks on the final database
+--------------------------------
+
+``make signoff`` ran them after the sign-off run; its own-checks target stopped at the first failing
+check, so the SLVT share, register-file and scan checks were run by hand afterwards with the same make
+targets on the same database (``make -k`` in the signoff recipe since 12e54e2).
+
+- four-state: passed, 17,037 cycles after reset with no unknown control output.
+- clock-tree (nominal latencies without derates, final SPEF): SS insertion 389.3 ps and skew 111.6 ps,
+  both failing; FF 301.9 ps, skew 104.7 ps failing; TT 329.6 ps, skew 105.0 ps failing; every sink
+  reached, all six SRAMs among the sinks.
+- vt-share: passed, SLVT 2.63% of 145,358 cells.
+- regfile-ports, slowest path of each port at SS: stream 0 entry read -57.7 ps and stream 1 entry read
+  -20.7 ps (failing, the gated-branch skew of the slack section), report read +24.8 ps, stream 0 and 1
+  sum writes +5.3 and +7.4 ps.
+- regfile-region: passed, every register-file cell in its region, 2.00 um from the lanes' cells.
+- scan-shift: passed on the final netlist, 16 chains of 1,196 to 1,197 flops, 2,410 shift cycles, every
+  bit out of scan_out as shifted in (models and compile 232 s).
+- floorplan check: passed; with e4ab890 it traces all 16 chains from scan_in to scan_out through the
+  hold buffers on the scan inputs (1,196 to 1,197 flops each, every scan flop in a chain). Before that
+  fix it printed the chains as not judged, as on a database from before stitching.
+
 full-2: the balanced clock tree
 ===============================
 

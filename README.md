@@ -25,7 +25,11 @@ balance of 000412c) where marked.
 | bench runs on the synthesized and final netlists | all pass | 22 of 22 | full-1 sign-off (gatesim) |
 | line and branch coverage | at least 90% | 100% lines, 99.5% branches | fn-3 |
 | mutants, all modules and control logic | at least 85% | 29 of 30 (96.7%), 19 of 20 (95%) | fn-3; full-1 sign-off passes mutants |
-| control outputs known after reset (Icarus, four-state) | no X or Z | passed | `make four-state`, full-1 own checks |
+| control outputs known after reset (Icarus, four-state) | no X or Z | passed, 17,037 cycles | `make four-state`, full-1 own checks |
+| scan shift through every chain, final netlist | all chains | 16 of 16, 1,196 to 1,197 flops | full-1 own checks |
+| SLVT share | at most 35% | 2.63% | full-1 own checks |
+| register-file ports at SS (first deliverable) | met | stream reads -57.7 and -20.7 ps (missed), report read +24.8 ps, sum writes +5.3 and +7.4 ps | full-1 own checks |
+| register file in one region beside the lanes (second deliverable) | yes | every cell inside, 2.00 um from the lanes | full-1 own checks |
 | cells at synthesis | at most 1.5 x 100,000 | 116,105 | full-1 |
 | starting utilization, outline | 52%, 1.5:1 | 52.6%, core 250.992 x 167.400 um, die 253.152 x 169.560 um | full-1 floorplan |
 | setup slack at SS after placement | within 45 ps of the period | -3.0 ps | full-1 |
