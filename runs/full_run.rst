@@ -206,7 +206,9 @@ targets on the same database (``make -k`` in the signoff recipe since 12e54e2).
   bit out of scan_out as shifted in (models and compile 232 s).
 - floorplan check: passed; with e4ab890 it traces all 16 chains from scan_in to scan_out through the
   hold buffers on the scan inputs (1,196 to 1,197 flops each, every scan flop in a chain). Before that
-  fix it printed the chains as not judged, as on a database from before stitching.
+  fix it printed the chains as not judged, as on a database from before stitching. The new failure was
+  seen on full-2's global placement under another file name: "FAIL scan chains: no scan_in port
+  reaches a scan flop".
 
 full-2: the balanced clock tree
 ===============================
