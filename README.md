@@ -39,13 +39,13 @@ balance of 000412c) where marked.
 | global routing overflow | none | none | full-1 |
 | detailed routing | no violation | router 0 after the ECO; sign-off routing check below | full-1 |
 | setup at SS, sign-off | met | -61.8 ps, 54 of 38,860 endpoints, all `u_sinr.form_sums` (gated-branch skew) | full-1 sign-off |
-| hold at every corner, sign-off | met | met | full-1 sign-off |
+| hold at every corner, sign-off | met | met, worst +9.8 ps | full-1 sign-off |
 | slew | at most 320 ps | 18 pins over at SS, 51 at FF (worst 361 ps) | full-1 sign-off |
 | DRC | clean | M7.W.2, 87 markers in 89 of 442 windows (power grid via landings; fixed in 092ac54, not yet run) | full-1 sign-off |
 | LVS, equivalence with synthesis and RTL | pass | pass | full-1 sign-off |
 | IR drop, static | at most 3% | VDD 2.41%, VSS 2.52% | full-1 sign-off |
 | routing check | no violation | 5 M4 spacing and 3 M4 Rect Only markers on trunk nets under the former double width on M4 | full-1 sign-off |
-| power at TT | see the specification | 96.5 mW | full-1 sign-off |
+| power at TT | recorded, goals checked | 96.5 mW; goals passed | full-1 sign-off |
 | whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, slack, clocks, electrical fail; 22 checks pass | full-1 |
 
 ## Status
@@ -78,7 +78,7 @@ Open (each miss of the whole run stands in `signoff/pending` with its figure):
 - Slew: 18 pins over 320 ps at SS, 51 at FF (full-1); the ECO's slew repair reads wire-load estimates.
 - Routing check: eight M4 markers on trunk nets under the clock tree stage's former double width on M4
   (full-1); the rule now widens M6 and M7 only.
-- The whole sign-off has not yet passed on a layout with the balanced tree (full-2), so the figures
+- The whole sign-off has not yet run on a layout with the balanced tree (full-2), so the figures
   above mix full-1's verdict with full-2's tree and global route.
 - Size. 116,105 cells at synthesis against about 50,000 planned; the input stage (34,944) and the
   register file (32,411) are the largest units (runs/first_synthesis.rst, runs/area_and_floorplan.rst).
