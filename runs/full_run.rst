@@ -22,7 +22,7 @@ with the port driver 311.1 ps.
 Stitching and placement
 -----------------------
 
-19,139 scan flops in 16 chains of 1,187 to 1,188 (stitch.txt), the two reset synchronizer flops left
+19,139 scan flops in 16 chains of 1,196 to 1,197 (stitch.txt), the two reset synchronizer flops left
 out. After placement: 126,177 cells, 59%; setup at SS -3.0 ps, TNS -5.2 ps (``u_sinr.form_sums``
 and a Gold generator's load select); hold at FF with ideal clocks -9.7 ps.
 
