@@ -261,3 +261,11 @@ endpoints, TNS -9,942 ps) and inserted 5,544 buffers to +10.0 ps. After the rout
 date: setup at SS -16.9 ps, TNS -320.5 ps (``u_sinr.stage0_scaled``, ``u_sinr.covariance_scaled``),
 hold at FF +9.2 ps; 5,643 repair cells. full-1 read -68.1 ps here. Runtime 8,851 s, most of it in hold
 repair.
+
+Detailed routing
+----------------
+
+route.tcl of c6c2cb3 (the clock port net on the default rule). Violations after each pass: 48,751,
+9,176, 7,481, 206, 4, 0, so the bound of ten passes was not reached; no antenna violation. 1,036,190 um
+of signal wire: M2 17%, M3 32%, M4 23%, M5 14%, M6 9%, M7 1%; 64% of the core. Runtime 5,375 s, on a
+machine shared with full-1's sign-off and a third run. The ECO stage was running at this record.

@@ -117,12 +117,12 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
    * - full-2
      - 2026-12-22
      - 66c02e1 (clone of 000412c, then c6c2cb3 from detailed routing; stages through placement kept from full-1)
-     - detailed routing (running at this record)
+     - detailed routing, 0 router violations after six passes; ECO running at this record
      - -16.9 (global route), -0.5 (tree)
      - -320.5 (global route), -0.9 (tree)
      - +9.2 (global route), -27.9 (tree)
      - none
-     - not reached
+     - 0 (router)
      - 141,363 (tree)
      - 26,539
      - full_run.rst

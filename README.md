@@ -38,6 +38,7 @@ balance of 000412c) where marked.
 | final clock tree, own extraction | 350 ps, 80 ps | SS 270.7 to 378.1 ps, skew 107.4 ps; FF skew 100.4 ps (missed) | full-1 final (tool's tree) |
 | global routing overflow | none | none | full-1 |
 | detailed routing | no violation | router 0 after the ECO; sign-off routing check below | full-1 |
+| detailed routing, balanced tree | no violation | router 0 after six passes, 1,036,190 um | full-2 route |
 | setup at SS, sign-off | met | -61.8 ps, 54 of 38,860 endpoints, all `u_sinr.form_sums` (gated-branch skew) | full-1 sign-off |
 | hold at every corner, sign-off | met | met, worst +9.8 ps | full-1 sign-off |
 | slew | at most 320 ps | 18 pins over at SS, 51 at FF (worst 361 ps) | full-1 sign-off |
@@ -68,8 +69,8 @@ Closed:
 Open (each miss of the whole run stands in `signoff/pending` with its figure):
 - Setup at SS: -61.8 ps on `u_sinr.form_sums` in full-1, whose clock tree is the tool's; the capture
   behind `u_sinr.u_form_gate` is clocked 62 ps ahead of the launch. full-2, with the balanced tree,
-  reads -16.9 ps after global routing (`u_sinr.stage0_scaled`, `u_sinr.covariance_scaled`) and is in
-  detailed routing.
+  reads -16.9 ps after global routing (`u_sinr.stage0_scaled`, `u_sinr.covariance_scaled`), routed
+  with no router violation, and is in its ECO stage.
 - Clock insertion: 375.6 ps at SS after the balanced tree (full-2) against 350 ps; the large gated
   branches (four levels below an ICG reached through the clock-gate macro tree) set the floor. Port
   skew in full-1: 51.9 ps against 45.2 ps at two port registers.
