@@ -269,3 +269,45 @@ route.tcl of c6c2cb3 (the clock port net on the default rule). Violations after 
 9,176, 7,481, 206, 4, 0, so the bound of ten passes was not reached; no antenna violation. 1,036,190 um
 of signal wire: M2 17%, M3 32%, M4 23%, M5 14%, M6 9%, M7 1%; 64% of the core. Runtime 5,375 s, on a
 machine shared with full-1's sign-off and a third run. The ECO stage was running at this record.
+
+full-4: the whole run from one clean checkout
+=============================================
+
+``make signoff`` on a clean checkout of 0fadfc5 (RTL of 66c02e1, clock-tree balance of 000412c, power
+grid of 092ac54), every stage from synthesis on a replaced machine, eight threads, nothing changed
+during the run. Stage runtimes (reports/*_runtime.txt): synthesis 197 s, global placement 402 s,
+placement 300 s, clock tree 1,283 s, global route 3,610 s, detailed route 2,380 s, ECO 1,354 s, final
+224 s, GDS 24 s. Synthesis, placement and the clock tree gave the same figures as full-1 and full-2
+(116,105 cells; placement -3.0 ps; tree SS 331.5 to 375.6 ps, skew 44.1 ps, hold at FF -27.9 ps).
+
+- Global route: no overflow, 34.89% of tracks; 5,757 repair cells; setup at SS -23.0 ps, TNS -463.7
+  ps; hold at FF +9.5 ps.
+- Detailed route: 0 router violations, no antenna violation.
+- ECO, read with the route stage's extraction: setup at SS -56.6 ps, hold at FF -1.0 ps, 163 slew
+  violations before repair; 829 changed cells, 1,685 nets rerouted, 0 router violations.
+- Final: 147,916 cells, SLVT 4.2%; own extraction SS insertion 305.1 to 369.5 ps, skew 64.5 ps; FF
+  219.4 to 258.7 ps, skew 39.3 ps; setup at SS -74.6 ps, TNS -364.3 ps; hold at FF +7.5 ps.
+
+Sign-off run (``signoff run signoff/sharpbill_bre.toml -j 8 --record``): SIGNOFF FAIL, 22 checks
+passed. drc, clocks and routing failed only on the pending rows left from full-1 ("nothing fails under
+the pending row"): the four-column via stacks cleared M7.W.2, the balanced tree cleared port skew, and
+the trunk rule on M6 and M7 alone cleared the M4 markers. Those rows are removed (6628bb0). Open:
+
+- slack: setup at SS in func -74.6 ps, 36 of 38,860 endpoints, 364.3 ps in all. Worst path
+  ``u_regfile.stream_slice[0].u_lag.lag_restart`` to ``add_operand[22]``: launch clock 359.7 ps (under
+  ``u_product_gate``, two tree delay buffers and four levels below the gate), capture 317.1 ps (under
+  ``u_add_gate`` behind a balance buffer), clock reconvergence credit 26.3 ps; the data path is 916 ps,
+  163 ps of it one stage at ``place40818`` (BUFx6f, 14 loads, on a long wire). Hold met at every
+  corner, worst +1.5 ps.
+- electrical: slew over 320 ps at 13 pins at SS and TT and 22 at FF in both modes, worst
+  ``u_input._417_/B1`` 336.2 ps at SS and 352.1 ps at FF.
+
+Passed among others: lvs (7 of 7), equiv (6 of 6), rtl, gatesim (22 of 22), mutants (survivors 9 and
+108 as before), coverage, crossings, ir, power (102.24 mW by the record), grid, parasitics, sdc,
+constrained, exceptions.
+
+Own checks on the final database (the same make run): four-state passed (17,037 cycles); clock-tree
+failed at SS, insertion 378.0 ps against 350 ps (skew 66.1 ps passes), passed at FF (266.0 ps, 41.9 ps)
+and TT (301.1 ps, 47.2 ps); vt-share passed (SLVT 4.25%); regfile-ports failed on the stream 0 entry
+read (-74.6 ps; stream 1 read +1.2, report read +43.9, sum writes +1.8 and +3.4 ps); regfile-region
+passed; scan-shift passed, 16 chains of 1,196 to 1,197 flops; floorplan check passed.

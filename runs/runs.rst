@@ -126,3 +126,15 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - 141,363 (tree)
      - 26,539
      - full_run.rst
+   * - full-4
+     - 2026-12-22
+     - 66c02e1 (clean checkout of 0fadfc5, whole run)
+     - SIGNOFF FAIL: open setup at SS and slew; drc, port skew and routing cleared
+     - -74.6 (sign-off)
+     - -364.3 (sign-off)
+     - +1.5 (sign-off)
+     - none
+     - 0 (router)
+     - 147,916 (final)
+     - n/a
+     - full_run.rst
