@@ -5,9 +5,10 @@ flat ASAP7 hard macro, `sharpbill_bre`, clocked at 1105.92 MHz (904 ps). It take
 elements four a cycle on a 256-bit AXI4-Stream, measures the configured beam pairs of up to eight
 component carriers, and reports the best pairs on a 64-bit AXI4-Stream within 300 cycles of an
 occasion's last RE. Six SRAMs hold pilot capture and beam history. The design is not signed off:
-the whole sign-off has run to its verdict on run full-1, and its misses stand in `signoff/pending`.
+the whole sign-off has run to its verdict on runs full-1 and full-4 (a whole `make signoff` on a clean
+checkout of 0fadfc5), and the misses of full-4 stand in `signoff/pending`.
 
-![Final database of full-1 (frozen RTL), cells and filler drawn by flow/scripts/picture.py, wires not drawn: register-file region outlined, capture SRAMs north and south over the lanes, history SRAMs in the east band](doc/layout.png)
+![Final database of full-1 (frozen RTL; full-4's picture is not yet drawn), cells and filler drawn by flow/scripts/picture.py, wires not drawn: register-file region outlined, capture SRAMs north and south over the lanes, history SRAMs in the east band](doc/layout.png)
 
 ## Targets and results
 
@@ -27,27 +28,27 @@ balance of 000412c) where marked.
 | mutants, all modules and control logic | at least 85% | 29 of 30 (96.7%), 19 of 20 (95%) | fn-3; full-1 sign-off passes mutants |
 | control outputs known after reset (Icarus, four-state) | no X or Z | passed, 17,037 cycles | `make four-state`, full-1 own checks |
 | scan shift through every chain, final netlist | all chains | 16 of 16, 1,196 to 1,197 flops | full-1 own checks |
-| SLVT share | at most 35% | 2.63% | full-1 own checks |
-| register-file ports at SS (first deliverable) | met | stream reads -57.7 and -20.7 ps (missed), report read +24.8 ps, sum writes +5.3 and +7.4 ps | full-1 own checks |
+| SLVT share | at most 35% | 4.25% | full-4 own checks |
+| register-file ports at SS (first deliverable) | met | stream 0 entry read -74.6 ps (missed), stream 1 read +1.2 ps, report read +43.9 ps, sum writes +1.8 and +3.4 ps | full-4 own checks |
 | register file in one region beside the lanes (second deliverable) | yes | every cell inside, 2.00 um from the lanes | full-1 own checks |
 | cells at synthesis | at most 1.5 x 100,000 | 116,105 | full-1 |
 | starting utilization, outline | 52%, 1.5:1 | 52.6%, core 250.992 x 167.400 um, die 253.152 x 169.560 um | full-1 floorplan |
 | setup slack at SS after placement | within 45 ps of the period | -3.0 ps | full-1 |
 | clock insertion, every sink | at most 350 ps at every corner | tool's tree: SS 283.7 to 409.1 ps (full-1); balanced: SS 331.5 to 375.6 ps, FF 234.9 to 265.7 ps (missed at SS) | full-1, full-2 clock tree |
 | clock skew | at most 80 ps | tool's tree: SS 125.4 ps (full-1); balanced: SS 44.1 ps, FF 30.7 ps | full-1, full-2 clock tree |
-| final clock tree, own extraction | 350 ps, 80 ps | SS 270.7 to 378.1 ps, skew 107.4 ps; FF skew 100.4 ps (missed) | full-1 final (tool's tree) |
+| final clock tree, own extraction | 350 ps, 80 ps | SS 311.8 to 378.0 ps, skew 66.1 ps (insertion missed); FF 266.0 ps, skew 41.9 ps; TT 301.1 ps, skew 47.2 ps | full-4 own checks |
 | global routing overflow | none | none | full-1 |
 | detailed routing | no violation | router 0 after the ECO; sign-off routing check below | full-1 |
 | detailed routing, balanced tree | no violation | router 0 after six passes, 1,036,190 um | full-2 route |
-| setup at SS, sign-off | met | -61.8 ps, 54 of 38,860 endpoints, all `u_sinr.form_sums` (gated-branch skew) | full-1 sign-off |
-| hold at every corner, sign-off | met | met, worst +9.8 ps | full-1 sign-off |
-| slew | at most 320 ps | 18 pins over at SS, 51 at FF (worst 361 ps) | full-1 sign-off |
-| DRC | clean | M7.W.2, 87 markers in 89 of 442 windows (power grid via landings; fixed in 092ac54, not yet run) | full-1 sign-off |
+| setup at SS, sign-off | met | -74.6 ps, 36 of 38,860 endpoints (`u_regfile.stream_slice[0]` entry read: gated-branch skew and a long-wire buffer) | full-4 sign-off |
+| hold at every corner, sign-off | met | met, worst +1.5 ps | full-4 sign-off |
+| slew | at most 320 ps | 13 pins over at SS and TT, 22 at FF (worst 352.1 ps) | full-4 sign-off |
+| DRC | clean | passed (M7.W.2 of full-1 cleared by the four-column via stacks) | full-4 sign-off |
 | LVS, equivalence with synthesis and RTL | pass | pass | full-1 sign-off |
 | IR drop, static | at most 3% | VDD 2.41%, VSS 2.52% | full-1 sign-off |
-| routing check | no violation | 5 M4 spacing and 3 M4 Rect Only markers on trunk nets under the former double width on M4 | full-1 sign-off |
-| power at TT | recorded, goals checked | 96.5 mW; goals passed | full-1 sign-off |
-| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, slack, clocks, electrical fail; 22 checks pass | full-1 |
+| routing check | no violation | passed | full-4 sign-off |
+| power at TT | recorded, goals checked | 102.24 mW; goals passed | full-4 sign-off |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; open slack (setup at SS) and electrical (slew); drc, clocks and routing failed only on pending rows left from full-1, now removed | full-4 |
 
 ## Status
 
@@ -67,20 +68,17 @@ Closed:
   before repair (125.4 ps after) to 28.5 ps before repair and 44.1 ps after (full-2).
 
 Open (each miss of the whole run stands in `signoff/pending` with its figure):
-- Setup at SS: -61.8 ps on `u_sinr.form_sums` in full-1, whose clock tree is the tool's; the capture
-  behind `u_sinr.u_form_gate` is clocked 62 ps ahead of the launch. full-2, with the balanced tree,
-  reads -16.9 ps after global routing (`u_sinr.stage0_scaled`, `u_sinr.covariance_scaled`), routed
-  with no router violation, and is in its ECO stage.
-- Clock insertion: 375.6 ps at SS after the balanced tree (full-2) against 350 ps; the large gated
-  branches (four levels below an ICG reached through the clock-gate macro tree) set the floor. Port
-  skew in full-1: 51.9 ps against 45.2 ps at two port registers.
-- DRC M7.W.2 at the power grid's M6-to-M9 via stacks (full-1); the four-column stacks of 092ac54 clear
-  it on the grid alone and have not been through a whole run, nor has their IR drop been read.
-- Slew: 18 pins over 320 ps at SS, 51 at FF (full-1); the ECO's slew repair reads wire-load estimates.
-- Routing check: eight M4 markers on trunk nets under the clock tree stage's former double width on M4
-  (full-1); the rule now widens M6 and M7 only.
-- The whole sign-off has not yet run on a layout with the balanced tree (full-2), so the figures
-  above mix full-1's verdict with full-2's tree and global route.
+- Setup at SS: -74.6 ps in full-4, 36 endpoints, worst on the register file's stream 0 entry read
+  (`lag_restart` under the product gate, clocked 42.6 ps after the capture under the add gate, and a
+  163 ps buffer stage on a long wire); the ECO's sizing left it. The form-sum miss of full-1 is gone
+  with the balanced tree.
+- Clock insertion: 378.0 ps at SS on the final database (full-4) against 350 ps; FF and TT pass. The
+  large gated branches (four levels below an ICGx1 reached through the clock-gate macro tree) set the
+  floor.
+- Slew: 13 pins over 320 ps at SS and TT, 22 at FF (full-4, worst 352.1 ps); the ECO's slew repair
+  reads wire-load estimates for nets it has not extracted.
+- Cleared by full-4: DRC M7.W.2 (four-column via stacks), port skew (balanced tree), the M4 routing
+  markers (trunk rule on M6 and M7 only); IR drop with the new stacks passed.
 - Size. 116,105 cells at synthesis against about 50,000 planned; the input stage (34,944) and the
   register file (32,411) are the largest units (runs/first_synthesis.rst, runs/area_and_floorplan.rst).
 - The history wrapper's posted-write forwarding is not reached by any report order (a mutant there
