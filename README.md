@@ -8,7 +8,7 @@ occasion's last RE. Six SRAMs hold pilot capture and beam history. The design is
 the whole sign-off has run to its verdict on runs full-1 and full-4 (a whole `make signoff` on a clean
 checkout of 0fadfc5), and the misses of full-4 stand in `signoff/pending`.
 
-![Final database of full-1 (frozen RTL; full-4's picture is not yet drawn), cells and filler drawn by flow/scripts/picture.py, wires not drawn: register-file region outlined, capture SRAMs north and south over the lanes, history SRAMs in the east band](doc/layout.png)
+![Final database of full-4 (frozen RTL, clean checkout of 0fadfc5), cells and filler drawn by flow/scripts/picture.py, wires not drawn: register-file region outlined, capture SRAMs north and south over the lanes, history SRAMs in the east band](doc/layout.png)
 
 ## Targets and results
 
