@@ -126,6 +126,7 @@ module bre_regfile #(
     logic [5:0]       lag_entry;
     logic [3:0]       lag_shift;
     logic             lag_restart;
+    logic [ENTRIES-1:0] lag_select;
     logic [3:0][24:0] lag;
     logic [3:0][24:0] increment;
     logic [1:0]       forward;
@@ -138,7 +139,9 @@ module bre_regfile #(
     logic [3:0]       field_saturated;
 
     // lag products
-    bre_regfile_lag u_lag (
+    bre_regfile_lag #(
+      .ENTRIES(ENTRIES)
+    ) u_lag (
       .clock(clock),
       .reset_n(reset_n),
       .scan_en(scan_en),
@@ -152,11 +155,14 @@ module bre_regfile #(
       .lag_entry(lag_entry),
       .lag_shift(lag_shift),
       .lag_restart(lag_restart),
+      .lag_select(lag_select),
       .lag(lag)
     );
 
-    // entry read, product shift and forwarding select
-    assign read_select[stream] = decode(lag_entry) & {ENTRIES{!lag_restart}};
+    // entry read from the registered select, product shift and forwarding select. The select was
+    // decoded from the entry and the restart in the cycle before (the slow-corner sign-off timing of
+    // the entry read had the decode and the restart's fanout in this cycle).
+    assign read_select[stream] = lag_select;
 
     for (genvar field = 0; field < 4; field++) begin : field_shift
       assign increment[field] = 25'($signed(lag[field]) >>> lag_shift);

@@ -1,4 +1,6 @@
-module bre_regfile_lag (
+module bre_regfile_lag #(
+  parameter int ENTRIES = 32
+) (
   input  logic             clock,
   input  logic             reset_n,
   input  logic             scan_en,
@@ -14,6 +16,7 @@ module bre_regfile_lag (
   output logic [5:0]       lag_entry,
   output logic [3:0]       lag_shift,
   output logic             lag_restart,
+  output logic [ENTRIES-1:0] lag_select,
   output logic [3:0][24:0] lag
 );
 
@@ -158,6 +161,14 @@ module bre_regfile_lag (
   assign product_next[2] = sum_of_products(digits[0], operand_previous[2], digits[1], operand_previous[3]);
   assign product_next[3] = sum_of_products(digits[1], operand_previous[2], digits[0] ^ NEGATE, operand_previous[3]);
 
+  // the register file's entry-read select, one-hot and decided here a cycle before the read, so that
+  // the read cycle starts at a register of its own for each entry. A restarted entry selects nothing.
+  logic [ENTRIES-1:0] select_next;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : select_slice
+    assign select_next[entry] = operand_entry == 6'(entry) && !operand_restart;
+  end
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       lag_valid <= 1'b0;
@@ -177,6 +188,7 @@ module bre_regfile_lag (
     lag_entry <= operand_entry;
     lag_shift <= operand_shift;
     lag_restart <= operand_restart;
+    lag_select <= select_next;
     product_sums <= product_next;
   end
 

@@ -37,7 +37,7 @@ proc stream_cells {stream names} {
 
 set ports {}
 foreach stream {0 1} {
-  set address [stream_cells $stream {u_lag\.lag_entry|u_lag\.lag_restart}]
+  set address [stream_cells $stream {u_lag\.lag_entry|u_lag\.lag_restart|u_lag\.lag_select}]
   set operand [stream_cells $stream add_operand]
   lappend ports "read $stream" "stream $stream entry read" [concat $address $entries] [pins_of $operand D]
 }

@@ -33,10 +33,11 @@ foreach inst [$block getInsts] {
 # Slew limits first. Without this step the final extraction found 145 inputs over the 320 ps limit, 136 of them
 # in the register file.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20
 # Setup repair sizes and swaps thresholds only. Its rebuffering reads trees from global routes, which after
 # detailed routing can miss a pin and stop the stage (RSZ-0074).
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+repair_timing -setup -repair_tns 100 -setup_margin 10 -sequence "vt_swap,sizeup,swap" -skip_buffer_removal -skip_buffering \
+  -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -skip_buffer_removal
 
 set changed {}

@@ -31,15 +31,19 @@ if {$failed} {
 }
 
 # repair with the global routes' parasitics
+# Slew is repaired to 20% under the 320 ps limit: in full-4 the ECO's slew repair left 13 to 22 pins over it on
+# the final extraction.
 estimate_parasitics -global_routing
 set cells_before [llength [$block getInsts]]
-repair_design
+repair_design -slew_margin 20
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $congestion
 
+# Setup is repaired to 10 ps over the period, so that the sign-off extraction does not flip paths closed at the
+# flow's estimate, and failing paths take SLVT cells before they take buffers.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 10 -sequence "unbuffer,vt_swap,sizeup,swap,buffer,clone,split"
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 global_route -start_incremental
 legalize
@@ -55,6 +59,17 @@ estimate_parasitics -global_routing
 set report [open $build/reports/groute.txt a]
 puts $report "layer adjustments: $::env(FLOW_LAYER_ADJUSTMENT)"
 puts $report "repair cells $repair_cells"
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts $report [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 puts $report [format "setup ss: wns %.1f ps, tns %.1f ps" [worst_slack -corner ss -max] [total_negative_slack -corner ss -max]]
 puts $report [format "hold ff: wns %.1f ps, tns %.1f ps" [worst_slack -corner ff -min] [total_negative_slack -corner ff -min]]
 close $report
