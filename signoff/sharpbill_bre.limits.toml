@@ -56,3 +56,9 @@ min = 4.0
 [[goal]]
 figure = "bench_report_latency_cycles"
 max = 300
+
+# outline fixed at RTL freeze: die 253.152 x 169.560 um, 1.5:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 42900
+max = 42925
