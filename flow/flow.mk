@@ -7,13 +7,11 @@ FLOW_THREADS := 8
 ENTRIES ?= 24
 
 # settings by stage
-FLOW_CORE_UTILIZATION ?= 0.52
-FLOW_ASPECT ?= 1.5
 FLOW_MACRO_HALO ?= 2.16
-FLOW_REGION_UTILIZATION ?= 0.55
 FLOW_SDC ?= flow/flow.sdc
 FLOW_PLACE_DENSITY ?= 0.60
 FLOW_HOLD_MARGIN ?= 10
+FLOW_ECO_PASSES ?= 3
 # The global router keeps more of M2 and M3 back for pin access than the platform's 0.25. At 0.25 the routes
 # used 49% of M2 and 47% of M3 and none overflowed.
 FLOW_LAYER_ADJUSTMENT ?= M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25 M7 0.25
@@ -35,8 +33,7 @@ flow_libs = $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach flavor,
   $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_$(corner)_nldm_2*.lib*))))
 
 flow_env = FLOW_BUILD=$(FLOW_BUILD) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_TOP=$(flow_top) \
-  FLOW_CORE_UTILIZATION=$(FLOW_CORE_UTILIZATION) FLOW_ASPECT=$(FLOW_ASPECT) \
-  FLOW_MACRO_HALO=$(FLOW_MACRO_HALO) FLOW_REGION_UTILIZATION=$(FLOW_REGION_UTILIZATION) FLOW_SDC=$(FLOW_SDC) FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) \
+  FLOW_MACRO_HALO=$(FLOW_MACRO_HALO) FLOW_SDC=$(FLOW_SDC) FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) \
   FLOW_HOLD_MARGIN=$(FLOW_HOLD_MARGIN) FLOW_LAYER_ADJUSTMENT="$(FLOW_LAYER_ADJUSTMENT)"
 flow_openroad = openroad -exit -no_init -threads $(FLOW_THREADS)
 
@@ -106,8 +103,7 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.sha
 
 $(FLOW_BUILD)/floorplan.sha: flow-force $(FLOW_BUILD)/synth.v
 	$(call flow_hash,$(FLOW_BUILD)/synth.v flow/scripts/floorplan.tcl flow/scripts/libraries.tcl \
-	  flow/scripts/clock_estimate.tcl,FLOW_CORE_UTILIZATION=$(FLOW_CORE_UTILIZATION) FLOW_ASPECT=$(FLOW_ASPECT) \
-	  FLOW_MACRO_HALO=$(FLOW_MACRO_HALO) FLOW_REGION_UTILIZATION=$(FLOW_REGION_UTILIZATION))
+	  flow/scripts/clock_estimate.tcl,FLOW_MACRO_HALO=$(FLOW_MACRO_HALO))
 
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.sha
 	$(call flow_run,floorplan,$(flow_env) $(flow_openroad) flow/scripts/floorplan.tcl)
@@ -176,16 +172,16 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.sha
 	@head -n 2 $(FLOW_BUILD)/reports/route.txt
 
 $(FLOW_BUILD)/eco.sha: flow-force $(FLOW_BUILD)/route.odb
-	$(call flow_hash,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/scripts/eco.tcl flow/scripts/legalize.tcl \
-	  $(flow_timing_inputs),FLOW_LAYER_ADJUSTMENT="$(FLOW_LAYER_ADJUSTMENT)" FLOW_HOLD_MARGIN=$(FLOW_HOLD_MARGIN) \
-	  FLOW_THREADS=$(FLOW_THREADS))
+	$(call flow_hash,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/scripts/eco.sh flow/scripts/eco.tcl \
+	  flow/scripts/spef.tcl flow/scripts/legalize.tcl $(flow_timing_inputs),FLOW_LAYER_ADJUSTMENT="$(FLOW_LAYER_ADJUSTMENT)" \
+	  FLOW_HOLD_MARGIN=$(FLOW_HOLD_MARGIN) FLOW_ECO_PASSES=$(FLOW_ECO_PASSES) FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.sha
-	$(call flow_run,eco,$(flow_env) $(flow_openroad) flow/scripts/eco.tcl)
+	$(call flow_run,eco,$(flow_env) FLOW_ECO_PASSES=$(FLOW_ECO_PASSES) FLOW_THREADS=$(FLOW_THREADS) flow/scripts/eco.sh)
 	@cat $(FLOW_BUILD)/reports/eco.txt
 
 $(FLOW_BUILD)/final.sha: flow-force $(FLOW_BUILD)/eco.odb
-	$(call flow_hash,$(FLOW_BUILD)/eco.odb flow/scripts/final.tcl flow/scripts/latency.tcl $(flow_timing_inputs))
+	$(call flow_hash,$(FLOW_BUILD)/eco.odb flow/scripts/final.tcl flow/scripts/latency.tcl flow/scripts/spef.tcl $(flow_timing_inputs))
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sha
 	$(call flow_run,final,$(flow_env) $(flow_openroad) flow/scripts/final.tcl)

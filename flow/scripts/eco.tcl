@@ -1,8 +1,10 @@
 set platform $::env(FLOW_PLATFORM)
 set build $::env(FLOW_BUILD)
-read_db $build/route.odb
+set pass $::env(FLOW_ECO_PASS)
+read_db $::env(FLOW_ECO_DB)
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/legalize.tcl
+source [file dirname [info script]]/spef.tcl
 set block [ord::get_db_block]
 
 source $platform/setRC.tcl
@@ -16,10 +18,9 @@ foreach {layer adjustment} $::env(FLOW_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The routed wires' parasitics come from the route stage's extraction. Extracting here would drop the router's
-# patches from the database that this stage writes.
-read_spef -corner ss $build/route.spef
-read_spef -corner ff $build/route.spef
+# Each pass repairs on the extraction of the database that it reads, the route stage's or the last pass's,
+# made as the final stage makes its own.
+read_extracted_spef $::env(FLOW_ECO_SPEF)
 set setup_before [worst_slack -corner ss -max]
 set hold_before [worst_slack -corner ff -min]
 set slew_before [sta::max_slew_violation_count]
@@ -72,31 +73,49 @@ foreach inst [$block getInsts] {
 }
 # The clock port's net is routed again on the default rule. In full-1 the router's repair of its Rect Only
 # markers under the trunk's rule left the pin open, with no router violation reported.
-set port_net [[$block findBTerm core_clk] getNet]
-$port_net setNonDefaultRule NULL
-if {[$port_net getWire] ne "NULL"} {
-  odb::dbWire_destroy [$port_net getWire]
+if {$pass == 1} {
+  set port_net [[$block findBTerm core_clk] getNet]
+  $port_net setNonDefaultRule NULL
+  if {[$port_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$port_net getWire]
+  }
+  dict set rerouted [$port_net getName] 1
 }
-dict set rerouted [$port_net getName] 1
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/eco_pass${pass}_congestion.rpt
 
 # The passes are bounded as in the route stage. After 496 changed cells, three passes left 2,766, 247 and
 # 135 markers, in 16, 15 and 1 minutes.
 set violations 0
 if {[dict size $rerouted] > 0} {
-  detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
+  detailed_route -output_drc $build/reports/eco_pass${pass}_drc.rpt -droute_end_iter 10 -verbose 1
   set violations [drt::detailed_route_num_drvs]
 }
-set antennas [check_antennas -report_file $build/reports/eco_antennas.txt]
+set antennas [check_antennas -report_file $build/reports/eco_pass${pass}_antennas.txt]
 check_placement -verbose
 global_connect
-write_db $build/eco.odb
+write_db $build/eco_pass$pass.odb
+
+# the pass's result on its own extraction, which the next pass repairs on
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_pass$pass.spef
+read_extracted_spef $build/eco_pass$pass.spef
 
 # report
-set report [open $build/reports/eco.txt w]
-puts $report [format "before: setup ss wns %.1f ps, hold ff wns %.1f ps, slew violations %d (route stage extraction)" \
+set report [open $build/reports/eco_pass$pass.txt w]
+puts $report "pass $pass on [file tail $::env(FLOW_ECO_DB)]"
+puts $report [format "before: setup ss wns %.1f ps, hold ff wns %.1f ps, slew violations %d" \
   $setup_before $hold_before $slew_before]
+puts $report [format "after: setup ss wns %.1f ps, hold ff wns %.1f ps, slew violations %d" \
+  [worst_slack -corner ss -max] [worst_slack -corner ff -min] [sta::max_slew_violation_count]]
+puts $report [format "setup ss tns %.1f ps" [total_negative_slack -corner ss -max]]
 puts $report "changed cells [llength $changed], rerouted nets [dict size $rerouted]"
 puts $report "router violations $violations"
 puts $report "antenna violations $antennas"
 close $report
+utl::teeFileAppendBegin $build/reports/eco_pass$pass.txt
+report_checks -path_delay max -scenes ss -group_path_count 5 -sort_by_slack -format end
+utl::teeFileEnd

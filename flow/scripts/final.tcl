@@ -3,6 +3,7 @@ set build $::env(FLOW_BUILD)
 read_db $build/eco.odb
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/latency.tcl
+source [file dirname [info script]]/spef.tcl
 set block [ord::get_db_block]
 
 # Plain filler of both threshold flavours closes every row, since a gap takes filler of its neighbours'
@@ -35,41 +36,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 
-# After the ECO's rerouting, the extraction gave the clock port net no pins (an empty connection section),
-# which the SPEF reader rejects. Such nets are named in the report and left out of the parasitics read here;
-# the sign-off run extracts its own.
-set unconnected {}
-set source [open $build/final.spef]
-set target [open $build/final_read.spef w]
-set names [dict create]
-set held {}
-while {[gets $source line] >= 0} {
-  if {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
-    dict set names $index $name
-  }
-  if {[string match {\*D_NET *} $line]} {
-    set held [list $line]
-    continue
-  }
-  if {[llength $held]} {
-    lappend held $line
-    if {[llength $held] < 3} continue
-    if {[lindex $held 1] eq "*CONN" && [lindex $held 2] eq "*CAP"} {
-      set index [lindex [lindex $held 0] 1]
-      lappend unconnected [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]
-      while {[gets $source line] >= 0 && $line ne "*END"} {}
-    } else {
-      puts $target [join $held \n]
-    }
-    set held {}
-    continue
-  }
-  puts $target $line
-}
-close $source
-close $target
-read_spef -corner ss $build/final_read.spef
-read_spef -corner ff $build/final_read.spef
+set unconnected [read_extracted_spef $build/final.spef]
 
 # report
 set cells 0

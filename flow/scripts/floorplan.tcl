@@ -13,7 +13,7 @@ link_design $::env(FLOW_TOP)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# areas by unit, each flop counted at its scan twin's size
+# areas by unit for the report, each flop counted at its scan twin's size
 set unit_of {
   u_input input u_reset_sync input
   u_lane_0 lanes u_lane_1 lanes u_lane_2 lanes u_lane_3 lanes
@@ -45,19 +45,14 @@ foreach inst [$block getInsts] {
   dict set area $unit [expr {[dict get $area $unit] + $size}]
 }
 
-# outline from the utilization over the core, macros included, and the aspect ratio
-set utilization $::env(FLOW_CORE_UTILIZATION)
-set aspect $::env(FLOW_ASPECT)
-set total_area [expr {$cell_area + $macro_area}]
-set core_target [expr {$total_area / $utilization}]
-
-# The row count is 4 modulo 8: with a 1.08 um margin, the north edge is then a multiple of 48 nm and the south
-# edge 24 nm off one, which puts the M4 pins of R0 macros flush north and MX macros flush south on track.
+# The outline, the columns and the macros are those of the RTL freeze (commit 66c02e1, ENTRIES = 24): the core
+# was sized for 52% utilization at 1.5:1 from that synthesis, with 620 rows, 4 modulo 8, so that the M4 pins
+# of R0 macros lie flush north and MX macros flush south on track. Later RTL changes keep them.
 set row_height 0.27
 set margin 1.08
-set rows [expr {8 * round((sqrt($core_target / $aspect) / $row_height - 4) / 8) + 4}]
+set rows 620
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($aspect * $core_height / 0.432) * 0.432}]
+set core_width 250.992
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
@@ -70,27 +65,17 @@ set core_right [expr {$margin + $core_width}]
 set core_bottom $margin
 set core_top [expr {$margin + $core_height}]
 
-# Columns run west to east. The register file, where the routing is densest, gets a band at a lower cell
-# density than the rest. The east column takes at least the two history memories side by side with a channel
-# in front of each and one behind for the report logic. The input stage and the lanes share what is left.
-set channel 10.8
-set regfile_width [expr {[dict get $area regfile] / ($core_height * $::env(FLOW_REGION_UTILIZATION))}]
-set history_width [expr {double([[[ord::get_db] findMaster fakeram_256x128] getWidth]) / $dbu}]
-set planned_area [tcl::mathop::+ {*}[dict values $area]]
-set east_width [expr {max($core_width * [dict get $area east] / $planned_area, 2 * $history_width + 3 * $channel)}]
-set west_width [expr {$core_width - $east_width - $regfile_width}]
+# Columns run west to east: the input stage, the lanes with the capture memories over them, the register file
+# in a band at 55% cell density where the routing is densest, and the east column with the two history
+# memories side by side, a channel in front of each and one behind for the report logic.
 set column_left(input) $core_left
-set column_right(input) [expr {$core_left + $west_width * [dict get $area input] / ([dict get $area input] + [dict get $area lanes])}]
+set column_right(input) 61.650
 set column_left(lanes) $column_right(input)
-set column_right(lanes) [expr {$core_left + $west_width}]
+set column_right(lanes) 127.714
 set column_left(regfile) $column_right(lanes)
-set column_right(regfile) [expr {$column_right(lanes) + $regfile_width}]
+set column_right(regfile) 185.438
 set column_left(east) $column_right(regfile)
 set column_right(east) $core_right
-
-proc snap {value grid} {
-  expr {round($value / $grid) * $grid}
-}
 
 proc macro_named {block name master} {
   set inst [$block findInst $name]
@@ -100,34 +85,18 @@ proc macro_named {block name master} {
   return $inst
 }
 
-# capture memories over their lanes, pins facing west
-set lane_width [expr {($column_right(lanes) - $column_left(lanes)) / 2}]
-foreach lane {0 1 2 3} {
-  set inst [macro_named $block u_capture.u_ram_$lane.u_macro fakeram_256x64]
-  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-  set center [expr {$column_left(lanes) + ($lane % 2 + 0.5) * $lane_width}]
-  set x [expr {$core_left + [snap [expr {$center - $width / 2 - $core_left}] 0.432]}]
-  if {$lane < 2} {
-    place_macro -macro_name [$inst getName] -location "$x [expr {$core_top - $height}]" -orientation R0 -exact
-  } else {
-    place_macro -macro_name [$inst getName] -location "$x $core_bottom" -orientation MX -exact
-  }
-}
-
-# history memories east of the register file, offset so that each faces logic and not the other's pins
-set bank 0
-foreach {name orientation} {u_history.u_ram_0.u_macro R0 u_history.u_ram_1.u_macro MX} {
-  set inst [macro_named $block $name fakeram_256x128]
-  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-  set x [expr {$core_left + [snap [expr {$column_left(east) + $channel + $bank * ($width + $channel) - $core_left}] 0.432]}]
-  if {$orientation eq "R0"} {
-    place_macro -macro_name $name -location "$x [expr {$core_top - $height}]" -orientation R0 -exact
-  } else {
-    place_macro -macro_name $name -location "$x $core_bottom" -orientation MX -exact
-  }
-  incr bank
+# capture memories over their lanes and history memories east of the register file, each offset so that it
+# faces logic and not another memory's pins
+foreach {name master x y orientation} {
+  u_capture.u_ram_0.u_macro fakeram_256x64   69.768 126.480 R0
+  u_capture.u_ram_1.u_macro fakeram_256x64  103.032 126.480 R0
+  u_capture.u_ram_2.u_macro fakeram_256x64   69.768   1.080 MX
+  u_capture.u_ram_3.u_macro fakeram_256x64  103.032   1.080 MX
+  u_history.u_ram_0.u_macro fakeram_256x128 196.344  84.480 R0
+  u_history.u_ram_1.u_macro fakeram_256x128 223.560   1.080 MX
+} {
+  macro_named $block $name $master
+  place_macro -macro_name $name -location "$x $y" -orientation $orientation -exact
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -235,7 +204,7 @@ write_db $build/floorplan.odb
 set report [open $build/reports/floorplan.txt w]
 puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um (%d rows)" $die_width $die_height $core_width $core_height $rows]
 puts $report [format "cells %.1f um2 (%.1f um2 with scan flops), macros %.1f um2, utilization %.1f%%" $cell_area \
-  [expr {$planned_area - $macro_area}] $macro_area \
+  [expr {[tcl::mathop::+ {*}[dict values $area]] - $macro_area}] $macro_area \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 foreach unit {input lanes regfile east} {
   puts $report [format "%-8s x %7.2f to %7.2f um, %8.1f um2" $unit $column_left($unit) $column_right($unit) [dict get $area $unit]]
