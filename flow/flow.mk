@@ -58,7 +58,7 @@ fi
 endef
 
 .PHONY: synth floorplan scan pdn global stitch place cts groute route eco final gds check-floorplan check-floorplan-fault \
-  flow-ci signoff
+  flow-ci signoff unit-picture
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -193,6 +193,14 @@ $(FLOW_BUILD)/gds.sha: flow-force $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.sha
 	$(call flow_run,gds,FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_TOP=$(flow_top) klayout -zz -rd source=$(FLOW_BUILD)/final.def \
 	  -rd target=$@ -r flow/scripts/gds.py)
+
+# cells coloured by unit, from the final DEF or another (UNIT_PICTURE_DEF=place.def)
+UNIT_PICTURE_DEF ?= final.def
+
+unit-picture: $(FLOW_BUILD)/$(UNIT_PICTURE_DEF)
+	$(call flow_run,unit_picture,FLOW_PLATFORM=$(FLOW_PLATFORM) klayout -zz -rd source=$< \
+	  -rd image=$(FLOW_BUILD)/reports/units.png -r flow/scripts/unit_picture.py)
+	@cat $(FLOW_BUILD)/logs/unit_picture.log
 
 # The whole flow to GDS, then sign-off in both modes at every corner, then the project's own checks. Both
 # parts run, and either failing fails the target. It takes hours and stays out of ci.

@@ -26,7 +26,7 @@ for pass in $(seq 1 "$passes"); do
     exit 1
   fi
   violations=$(sed -n 's/^router violations \(\S*\)$/\1/p' "$report")
-  head -n 7 "$report" >> "$summary"
+  head -n 8 "$report" >> "$summary"
 
   # a pass is kept when it gains setup or clears slew without losing either, and without a router
   # violation or a new hold miss

@@ -113,6 +113,17 @@ puts $report [format "after: setup ss wns %.1f ps, hold ff wns %.1f ps, slew vio
   [worst_slack -corner ss -max] [worst_slack -corner ff -min] [sta::max_slew_violation_count]]
 puts $report [format "setup ss tns %.1f ps" [total_negative_slack -corner ss -max]]
 puts $report "changed cells [llength $changed], rerouted nets [dict size $rerouted]"
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts $report [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 puts $report "router violations $violations"
 puts $report "antenna violations $antennas"
 close $report
