@@ -150,3 +150,43 @@ Second review
      - The sums are 32 bits, and the product shift, set from the pilot count, keeps full-scale
        products from saturating; the report adds the shift back.
      - ``case=sinr``: two full-scale beams 6 dB apart over 144 pilots
+   * - DR-18
+     - IMR products were taken as squares of the received 16-bit samples. With interference at
+       ``|y| = 4,096`` on each chain, 18 dB below full scale, each sample adds 2^24 to R00, so a 32-bit
+       sum would be full after 256 of the 1,056 IMR samples of a 264-RB carrier. A division by the
+       configured count would then read every SINR of the carrier about 6 dB high.
+     - high
+     - No change, because the case does not hold. The lanes scale IMR samples by the carrier's sample
+       shift and saturate them to 12 bits, and the products are shifted by the IMR product shift
+       before they are added. With shifts 2 and 3 the 1,056 samples give R00 = 138,412,032, 6% of the
+       range. A set that saturates anyway is frozen with its count ``N``, so its SINR is the mean over
+       the samples in it, and the flag is set. The shift rule is in the configuration limits.
+     - ``case=sinr``: 1,056 samples at ``|y| = 4,096`` read the same SINR code as the same occasion
+       at ``|y| = 256``; full-scale samples without a product shift freeze after 512 samples and read
+       the same code, with the flag
+   * - DR-19
+     - ``core_rst_n`` falls in mid-traffic just before a clock edge. Through the AND, tready and tvalid
+       fall inside the setup window of the FFT's and the DSP cluster's flip-flops, and the same edge
+       reaches the data inputs of the block's synchronous-reset flip-flops, so the tvalid register could
+       go metastable and pass that on to the DSP cluster.
+     - medium
+     - Fixed in the specification, without an RTL change. ``core_rst_n`` is the reset of both streams:
+       the top asserts it to the FFT's master and the DSP cluster's slave at the same time, and holds it
+       low for at least two periods. The handshakes then change only after a rising edge, except that
+       they fall with reset. A block flip-flop that goes metastable at the assertion is cleared at the
+       next edge, and the AND keeps the ports low meanwhile. A reset of the block alone while a
+       neighbour's side runs is not supported.
+     - ``test=reset_phases``, in both modes: a monitor that fails on a change of tready or tvalid
+       between edges other than their fall with reset, resets 2 ps before an edge in every phase, and
+       resets that meet a report beat in flight
+   * - DR-20
+     - The router counts IMR samples in the lane rotation. In a 264-RB symbol whose beats measure a
+       pilot and then an IMR sample, pilots reach lanes 0 and 2 only, 396 each, so their 256-word
+       capture banks drop 280 pilots while the banks of lanes 1 and 3 stay empty.
+     - medium
+     - No change, because the case does not hold. Capture stores every measured RE, IMR samples
+       included, so lanes 1 and 3 capture the IMR samples. The four banks fill alike with the symbol's
+       first 1,024 measured REs in order, 512 pilots and 512 IMR samples, and then the overflow flag is
+       set, as the interface specifies.
+     - ``case=capture``: 1,584 pilots alternating with 1,584 IMR samples in a 264-RB symbol (the IMR is
+       one range, so this is the nearest legal pattern), drained and compared with the model

@@ -99,6 +99,24 @@ a beat offered from the first cycle after the release is accepted once tready is
 capture packet that was partly sent when reset was asserted is not resumed. With ``test_mode`` high
 the synchronizer is bypassed and ``core_rst_n`` acts on the next clock edge.
 
+``core_rst_n`` must stay low for at least two periods of ``core_clk``. ``s_axis_re_tready`` and
+``m_axis_rpt_tvalid`` then change only just after a rising edge of ``core_clk``, except that both fall
+when ``core_rst_n`` falls, at any point of the cycle. The release never reaches them, because the
+registers behind them have been cleared at a rising edge in reset. A shorter pulse can end before
+that edge, and tready or tvalid then rises again between edges.
+
+From the first rising edge at which ``core_rst_n`` is low, no beat is transferred on either stream.
+When ``core_rst_n`` falls within the setup and hold window of an edge, the flip-flops that sample the
+falling tready in the FFT, or the falling tvalid in the DSP cluster, see an asynchronous change and
+can go metastable. The block drops the beat of that edge in either case. ``core_rst_n`` is therefore
+the reset of both streams, in the way that one ``ARESETn`` serves both ends of an AXI4-Stream
+interface: the top must assert the same reset, at the same time, to the FFT's RE-stream master and
+to the DSP cluster's report-stream slave, and each treats it as a reset of its side of the interface.
+The beat in flight is then dropped on both sides, and no flip-flop that samples tready or tvalid is out
+of reset when they fall. A reset of this block alone, while a neighbour's side of a stream runs, is not
+supported. After the release the FFT may offer a beat at once. That beat must start a packet, and it
+is accepted once tready is high. The DSP cluster sees tvalid low until the block has a new packet.
+
 Configuration
 -------------
 
@@ -402,8 +420,8 @@ Pilot capture
 -------------
 
 ``tuser[6]`` on a symbol packet's first beat arms capture of that symbol when capture is idle. The
-raw 64-bit words of the symbol's measured REs are stored in order, up to 1,024; further REs are
-dropped and the capture's overflow flag is set. When the symbol ends, the capture is drained on the
+raw 64-bit words of the symbol's measured REs, IMR samples included, are stored in order, up to 1,024;
+further REs are dropped and the capture's overflow flag is set. When the symbol ends, the capture is drained on the
 report stream and capture becomes idle after its last packet. An arm that arrives while capture is
 busy (capturing, waiting or draining) is ignored, and every header of the next capture shows it.
 

@@ -87,8 +87,8 @@ Units and pipeline
        third read port for the report
      - ``u_regfile``
    * - SINR unit
-     - block-floating scaling, four shared 16 x 16 multipliers, logarithm by leading one and the
-       64-entry table
+     - block-floating scaling, two shared 16 x 16 multipliers used twice a pair, logarithm by
+       leading one and the 64-entry table
      - ``u_sinr``
    * - history
      - two 256 x 128 banks, pair identifier by occasion slot; 64 x 4 valid flip-flops
@@ -105,6 +105,92 @@ the saturating add and write complete in the second. An update of an entry that 
 in the cycle before takes that cycle's write data instead of the stale read, so pilots of one entry
 in consecutive beats are forwarded. The previous estimate is forwarded the same way.
 
+Size
+~~~~
+
+At ``ENTRIES = 24``, the lowest entry count that the statement of work accepts, the block is planned
+at 117,063 cells, six SRAM macros among them. The figures below are from run full-5 synthesis (commit
+ed19b1d), before scan insertion, buffering and repair. They are 958 cells above the frozen RTL's
+116,105 (run full-4), 815 of them in the register file, where that commit registers the entry-read
+select a cycle ahead of the read.
+The statement of work gives about 50,000 cells as an estimate, made before the entry contents and the
+interference path were fixed. Three features of the function set the difference. An entry holds
+lag sums, cross sums and the previous estimate (see Why lag products), read through eight ports in
+all. A pilot sequence continues across the symbols of an occasion while other carriers' symbols come
+between them, so every entry keeps its own Gold generator and pilot tracker. The interference
+covariance and the full cross term need product units of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Unit
+     - Cells
+     - What sets the size
+   * - ``u_input``
+     - 35,087
+     - Configuration tables of 24 entries (pilot map, seed and pair identifier, offsets, 121 bits an
+       entry) and eight carrier control records, 3,392 flip-flops loaded from any of a beat's four
+       records and read by the report through a 24-way select. A Gold generator for every entry
+       (1,488 flip-flops) and a pilot tracker for every entry (552 flip-flops) compared with the
+       beat number. The selection of the beat's two lowest pilots, the 256-bit input register, the
+       512-bit stage beside the decoder and the router. 7,016 flip-flops in all.
+   * - ``u_lane_0`` to ``u_lane_3``
+     - 5,960
+     - 1,490 each. Derotation of both chains' I and Q by two 18-bit adds with the rounding half, then
+       shift and saturation to 12 bits. 78 flip-flops each.
+   * - ``u_combiner``
+     - 9,148
+     - Two IMR product units (squarers and radix-4 Booth products reduced in one Dadda tree each)
+       that form the outer products of two samples a beat, with Kogge-Stone carry adds. 557
+       flip-flops.
+   * - ``u_covariance``
+     - 7,820
+     - Eight covariance sets, one per carrier, of four 32-bit sums and a 16-bit sample count (1,160
+       flip-flops), four 32-bit adds with the whole-set range test, and the set read a cycle ahead of
+       its add with the bypass from the commit stage. 1,574 flip-flops.
+   * - ``u_regfile``
+     - 33,226
+     - Energy and cross banks of 24 x 64 bits with three read ports each, and the previous-estimate
+       bank of 24 x 48 bits with two, 4,224 flip-flops behind 72 entry clock gates. Every read port is
+       an AND-OR select over 24 entries. Two update streams, each with four sums of two 12 x 12 lag
+       products in carry-save form, the saturating add of the two-cycle loop with its forwarding, and
+       24 entry-select flip-flops. 5,553 flip-flops in all.
+   * - ``u_sinr``
+     - 6,487
+     - Block-floating scaling, two 16 x 16 radix-4 Booth multipliers summed in one carry-save tree,
+       two logarithm units with the 64-entry table, and the pair's offsets and shifts. 629 flip-flops.
+   * - ``u_history``
+     - 8,738
+     - Two 256 x 128 macros and their wrappers. Record-valid flip-flops for 64 pairs by four
+       occasions and the slot pointers, the staging of three older records, sums of up to four
+       values and the mean of three as a multiply by 21,845, and the staging bank and copy list of
+       the background copy. 1,586 flip-flops.
+   * - ``u_sorter``
+     - 4,778
+     - Conversion of logarithms to report steps by a multiply by 3,083 (RSRP) or 6,166 (SINR), the
+       best-four insertion list, and group mode's best pair for each panel pair. 780 flip-flops.
+   * - ``u_report``
+     - 3,071
+     - Report queue of eight carriers, report table (covariance, counts, pairing), pair reads and
+       the formatter. 697 flip-flops.
+   * - ``u_capture``
+     - 1,886
+     - Four 256 x 64 macros, their wrappers' held read data, and the arm and drain control. 344
+       flip-flops.
+   * - ``u_output``
+     - 771
+     - Report-stream arbitration and the two-entry skid buffer of 67-bit beats. 139 flip-flops.
+   * - ``u_reset_sync``, top level
+     - 91
+     - The synchronizer (7) and the top level's port buffers and tie cells (84).
+   * - total
+     - 117,063
+     - 19,189 flip-flops, 205 clock gates and six macros.
+
+The input stage and the register file hold 58% of the cells and grow with ``ENTRIES``, which is why
+the entry count is the lowest accepted.
+
 Memories
 --------
 
@@ -120,14 +206,30 @@ Memories
        while draining, never both
    * - ``u_history.u_ram_0``, ``u_ram_1``
      - fakeram_256x128
-     - history records, address ``{pair_id, slot}``. The report reads three older records of a
-       pair from the committed bank while writing the new one into the other; the new words are
-       copied into the committed bank in the background. The wrapper holds a posted write for one
-       cycle, and a read of that word returns the new data.
+     - history records, address ``{pair_id, slot}``; ``u_ram_0`` is the committed bank and
+       ``u_ram_1`` the staging bank
 
 Every macro sits behind a wrapper that holds the read data while the RAM is idle. The fakeram views
 have one timing view for every corner, so SRAM timing and power figures are estimates. For static IR
 drop the 256 x 64 macro is modelled at 3 mW and the 256 x 128 at 5 mW.
+
+History
+~~~~~~~
+
+A report reads the three older records of each pair from the committed bank and writes the pair's new
+record into the staging bank. Once the last pair's reads have ended, the new records are copied into
+the committed bank, one a cycle, and the next report starts only after the copy has ended, even if
+its packet has already left. Reports therefore never overlap the copy. The committed bank is read only
+while a report fetches older records and written only by the copy. The staging bank is written only
+while a report's pairs arrive and read only by the copy, which starts after the last of those writes
+has reached the RAM. No read of either bank meets a write of the same bank, and a report sees the
+records of the report before it in the committed bank.
+
+The wrapper holds a posted write for one cycle when a read takes the port, and a read of the word in
+flight returns the new data. The history never uses that forwarding. It stays, because the wrapper must
+return the new data to any read, whatever its user's schedule, and a posted write would otherwise
+leave a stale word. Mutants in the forwarding survive, because the order above keeps every input at
+the ports from reaching it.
 
 Clocks, reset and test
 ----------------------
@@ -136,6 +238,13 @@ Clocks, reset and test
 synchronizer, because ASAP7 scan flip-flops have no asynchronous reset. ``s_axis_re_tready`` and
 ``m_axis_rpt_tvalid`` are ANDed with ``core_rst_n``, so no transfer is taken or offered from the moment
 reset is asserted (DR-9). In ``test_mode`` the synchronizer is bypassed and the tester controls reset.
+
+The synchronizer's flops clear asynchronously, so the assertion reaches the data inputs of the
+synchronous-reset flip-flops at any point of the cycle. A flip-flop that goes metastable at that edge is
+cleared at the next one, and the release keeps the reset for two more edges. The AND holds the two
+handshake outputs low while ``core_rst_n`` is low, so such a value never reaches the neighbours. The
+FFT's and the DSP cluster's sides of the streams are reset with the block, and ``core_rst_n`` is held
+low for at least two periods (see Reset in the interface document). Both rules come from DR-19.
 
 Clock gates are ICG cells behind a wrapper, with their test enable on ``scan_en``. Each register-file
 entry has its own gate in each bank, so that no entry needs a hold multiplexer, and the tree builder
@@ -237,4 +346,8 @@ Configuration limits
 * Pilot spacing is 4 subcarriers or more, so an entry has at most one pilot a beat.
 * The product shift should be at least ``ceil(log2(pilots)) - 8`` for full-scale estimates, so that
   the sums cannot saturate; the report adds the shift back.
+* The IMR sample shift should bring the received samples within 12 bits, and the IMR product shift
+  should be at least ``ceil(log2(N)) - 8`` for ``N`` full-scale samples, so that the covariance set
+  cannot saturate. For 1,056 samples at ``|y| = 4,096`` these are 2 and 3 (DR-18). A set that saturates
+  anyway is frozen with its sample count, so the SINR is still the mean over the samples in the set.
 * Pair identifiers must differ within a report.

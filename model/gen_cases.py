@@ -889,8 +889,59 @@ def case_sinr():
     saturation_hold(writer, rng)
     covariance_limits(writer, rng)
     near_singular_sets(writer, rng)
+    interference_level(writer, rng)
     writer.end()
     return writer
+
+
+def interference_level(writer, rng):
+    # 1,056 IMR samples of a 264-RB symbol with |y| = 4,096 on each chain, 18 dB below full scale, against the
+    # same occasion 24 dB lower. the sample and product shifts bring the loud set to exactly twice the quiet
+    # one, so both read the same SINR. a third occasion at full-scale samples without a product shift freezes
+    # its set, and the count of the samples it took keeps its SINR where it was
+    carrier = 7
+    beats = 792
+    imr_beats = 528
+    estimate = (300, -200, 150, 250)
+    turns = [(rng.randrange(4), rng.randrange(4)) for _ in range(2 * imr_beats)]
+    pilots = pilot_values(csi_rs_seed(5, 0, 62), beats)
+
+    def occasion(scale, magnitude, estimate_shift, sample_shift, product_shift):
+        resource = Resource(16, csi_rs_seed(5, 0, 62), 34, 0, beats, 1, estimate_shift=estimate_shift)
+        control = control_record(imr_sample_shift=sample_shift, imr_product_shift=product_shift, imr_first=0,
+                                 imr_count=4 * imr_beats, imr_symbols=1)
+        words = [0] * (4 * beats)
+        for b, pilot in enumerate(pilots):
+            words[4 * b] = exact_word(tuple(scale * value for value in estimate), pilot)
+        for n, (first, second) in enumerate(turns):
+            words[4 * (n // 2) + 1 + n % 2] = pack_re(magnitude * 1j ** first, magnitude * 1j ** second)
+        writer.configuration(carrier, [control] + resource.records())
+        writer.symbol(carrier, words, last=True)
+        writer.sync()
+        state = writer.model.carriers[carrier]
+        words = reports(writer.outputs)[-1]
+        return list(state.covariance), state.samples, bits(words[1], 16, 7), bits(words[0], 23, 1)
+
+    samples = 2 * imr_beats
+    product_shift = math.ceil(math.log2(samples)) - 8
+    quiet, quiet_samples, quiet_code, quiet_flag = occasion(1, 256, 1, 0, 0)
+    loud, loud_samples, loud_code, loud_flag = occasion(16, 4096, 5, 2, product_shift)
+    require(quiet_samples == samples and loud_samples == samples and not quiet_flag and not loud_flag,
+            f"sinr: IMR sets of {quiet_samples} and {loud_samples} samples, flags {quiet_flag} {loud_flag}")
+    require(loud == [2 * value for value in quiet] and loud[0] == samples * 1024 ** 2 >> product_shift,
+            f"sinr: loud IMR set {loud} against {quiet}")
+    require(loud_code == quiet_code and 20 < loud_code < 100, f"sinr: SINR codes {quiet_code} and {loud_code}")
+
+    _, frozen_samples, frozen_code, frozen_flag = occasion(16, 4094, 5, 1, 0)
+    require(frozen_flag and frozen_samples < samples // 2 and abs(frozen_code - loud_code) <= 1,
+            f"sinr: frozen set of {frozen_samples} samples reads {frozen_code}, flag {frozen_flag}")
+    overstated = 10 * math.log10(samples / frozen_samples)
+    writer.notes.append(
+        f"DR-18: {samples:,} IMR samples at |y| = 4,096: sample shift 2 and product shift {product_shift} give "
+        f"R00 = {loud[0]:,}, unsaturated, SINR code {loud_code} as at |y| = 256; full-scale samples without a "
+        f"product shift freeze after {frozen_samples} samples and read {frozen_code}, where a division by all "
+        f"{samples:,} would read {overstated:.1f} dB higher"
+    )
 
 
 def code_middle(code, factor):
@@ -1557,8 +1608,41 @@ def case_capture():
     writer.symbol(0, wide_symbol(2), last=True)
     writer.sync()
     writer.ready(0)
+    pilots_between_imr(writer, rng, neighbour)
     writer.end()
     return writer
+
+
+def pilots_between_imr(writer, rng, neighbour):
+    # a 264-RB symbol whose beats measure a pilot, an IMR sample, a pilot and an IMR sample, so that pilots
+    # reach only lanes 0 and 2. capture takes the symbol's first 1,024 measured REs in order, IMR samples
+    # included, and fills the four banks alike
+    carrier = 3
+    subcarriers = 3168
+    resources = [Resource(5 + n, csi_rs_seed(11, 0, 45 + n), 5 + n, 2 * n, subcarriers // 4, 1) for n in range(2)]
+    records = [control_record(imr_first=0, imr_count=subcarriers, imr_symbols=1)]
+    for resource in resources:
+        records += resource.records()
+    writer.configuration(carrier, records)
+    gains = [(random_gain(rng, -2), random_gain(rng, -4)), (random_gain(rng, -5), random_gain(rng, -3))]
+    transmissions = [pilot_transmission(resource, pair) for resource, pair in zip(resources, gains)]
+    words = synthesize(rng, subcarriers, transmissions, noise=60.0, interferers=[neighbour])
+    writer.symbol(carrier, words, arm=True)
+    capture = writer.model.capture
+    require(capture.words == words[:CAPTURE_DEPTH] and capture.overflow,
+            "capture: pilots between IMR samples not captured in RE order up to 1,024")
+    writer.sync()
+    writer.symbol(carrier, synthesize(rng, 16, noise=60.0), last=True)
+    writer.sync()
+    headers = capture_headers(writer.outputs)
+    last = [word for word in headers if bits(word, 16, 10) == 0][-1]
+    require((bits(last, 0, 3), bits(last, 3, 11), bits(last, 14, 1)) == (carrier, CAPTURE_DEPTH, 1),
+            f"capture: header {last:016x} for pilots between IMR samples")
+    writer.notes.append(
+        f"DR-20: {subcarriers // 2:,} pilots between {subcarriers // 2:,} IMR samples, pilots in lanes 0 and 2 only: "
+        f"capture holds REs 0 to 1,023 of the symbol in order, {CAPTURE_DEPTH // 2} pilots and "
+        f"{CAPTURE_DEPTH // 2} IMR samples, 256 in each bank, and flags the overflow"
+    )
 
 
 # occasions: overlapping carriers, rejection, conflicts, back-to-back occasions, framing

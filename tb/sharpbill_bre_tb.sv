@@ -20,6 +20,9 @@ module sharpbill_bre_tb;
   // most this many edges past the header's first appearance
   localparam int HOLD_SLACK_EDGES = 2;
 
+  // reset phase that asserts or releases core_rst_n 2 ps before a rising edge
+  localparam int LATE_OFFSET = 16;
+
   localparam logic [7:0] OP_BEAT = 8'h00;
   localparam logic [7:0] OP_IDLE = 8'h01;
   localparam logic [7:0] OP_SYNC = 8'h02;
@@ -74,6 +77,7 @@ module sharpbill_bre_tb;
   // run control
   real period_ns = 0.0;
   real edge_time = 0.0;
+  real clock_rise_time = -1.0;
   string case_name = "";
   string test_name = "";
   string run_name = "";
@@ -237,7 +241,8 @@ module sharpbill_bre_tb;
   // offset 0 lands 1 ps after the edge, so that it never races the edge's own transfer
   task automatic wait_offset(input int offset);
     real delay;
-    delay = edge_time + ((offset == 0) ? 0.001 : offset * period_ns / 16.0) - $realtime;
+    delay = edge_time + ((offset == 0) ? 0.001 : (offset == LATE_OFFSET) ? period_ns - 0.002 :
+                         offset * period_ns / 16.0) - $realtime;
     if (delay > 0.0) #(delay);
   endtask
 
@@ -801,16 +806,19 @@ module sharpbill_bre_tb;
     int hold_cycles;
     int cut_beat;
     int waited;
-    string phase_names [4];
-    phase_names = '{"before valid", "with valid and ready", "between beats", "during a stalled report"};
+    int other;
+    int report_cut;
+    string phase_names [5];
+    phase_names = '{"before valid", "with valid and ready", "between beats", "during a stalled report",
+                    "during a report beat"};
     for (int i = 0; i < EXPECTED_DEPTH; i++) expected[i] = '1;
     expected[0] = {OP_END, 72'b0};
     ready_low_percent = 25;
     empty_occasion(0);
     check_first_cycle_access();
     iteration = 0;
-    for (int phase = 0; phase < 4; phase++) begin
-      for (int offset = 0; offset < 16; offset++) begin
+    for (int phase = 0; phase < 5; phase++) begin
+      for (int offset = 0; offset <= LATE_OFFSET; offset++) begin
         carrier = (iteration + 1) % CARRIERS;
         hold_cycles = 1 + iteration % 3;
         cut_beat = 1 + offset % 6;
@@ -855,6 +863,25 @@ module sharpbill_bre_tb;
             assert_reset(offset, 1'b0);
             repeat (hold_cycles) tick();
           end
+          4: begin
+            // another carrier's report leaves on a ready stream, and reset meets one of its beats in flight
+            other = (carrier + 4) % CARRIERS;
+            report_cut = offset % 5;
+            ready_low_percent = 0;
+            for (int n = 0; n < report_cut; n++)
+              push_expected(1'b0, KIND_REPORT, (n == 0) ? report_header(other, 0, 0, 3'b000, 7'b0) : '0);
+            offer_beat(0, symbol_user(other, 1'b1, 1'b1), 1'b1, random_beat());
+            waited = 0;
+            do begin
+              tick();
+              waited++;
+              if (waited > WATCHDOG_CYCLES) fail($sformatf("watchdog: report beat %0d never offered", report_cut));
+            end while (expected_pending() != 0 || !m_axis_rpt_tvalid);
+            if (!m_axis_rpt_tready) fail("report beat offered before reset without m_axis_rpt_tready");
+            assert_reset(offset, 1'b0);
+            repeat (hold_cycles) tick();
+            ready_low_percent = 25;
+          end
         endcase
 
         // the same carrier again: occasion 0 with no entries
@@ -867,7 +894,8 @@ module sharpbill_bre_tb;
         wait_accept();
         check_first_cycle_access();
         wait_outputs(expected_consumed + expected_pending());
-        $display("reset %0d, %s, offset %0d/16, %0d cycles: ok", iteration, phase_names[phase], offset, hold_cycles);
+        $display("reset %0d, %s, %s, %0d cycles: ok", iteration, phase_names[phase],
+                 (offset == LATE_OFFSET) ? "2 ps before the edge" : $sformatf("offset %0d/16", offset), hold_cycles);
         iteration++;
       end
     end
@@ -908,8 +936,24 @@ module sharpbill_bre_tb;
     end
     fork
       forever begin
-        #(period_ns / 2.0) core_clk = 1'b1;
+        #(period_ns / 2.0);
+        clock_rise_time = $realtime;
+        core_clk = 1'b1;
         #(period_ns / 2.0) core_clk = 1'b0;
+      end
+
+      // the neighbours see tready and tvalid change only at a rising edge, except that reset pulls them low
+      forever begin
+        @(posedge s_axis_re_tready or posedge m_axis_rpt_tvalid);
+        if ($realtime != clock_rise_time)
+          fail($sformatf("handshake rose between clock edges at %0.3f ns (tready %0d, tvalid %0d, core_rst_n %0d)",
+                         $realtime, s_axis_re_tready, m_axis_rpt_tvalid, core_rst_n));
+      end
+      forever begin
+        @(negedge s_axis_re_tready or negedge m_axis_rpt_tvalid);
+        if ($realtime != clock_rise_time && core_rst_n)
+          fail($sformatf("handshake fell between clock edges without reset at %0.3f ns (tready %0d, tvalid %0d)",
+                         $realtime, s_axis_re_tready, m_axis_rpt_tvalid));
       end
       forever begin
         @(posedge core_clk);

@@ -40,9 +40,6 @@ options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.cell_outline_layer = "OUTLINE"
 options.lefdef_config.macro_resolution_mode = 1
-options.lefdef_config.produce_routing = False
-options.lefdef_config.produce_special_routing = False
-options.lefdef_config.produce_via_geometry = False
 options.lefdef_config.instance_property_name = "name"
 
 design = pya.Layout()
@@ -68,6 +65,10 @@ macros = []
 for instance in top.each_inst():
     name = instance.property("name")
     master = design.cell(instance.cell_index).name
+    if name is None and master.startswith(options.lefdef_config.via_cellname_prefix):
+        continue
+    if name is None:
+        raise RuntimeError(f"instance of {master} without a name in {source}")
     if master.startswith(("FILLER", "TAPCELL", "DECAP")):
         continue
     if master.startswith("fakeram"):
@@ -75,15 +76,17 @@ for instance in top.each_inst():
         continue
     unit = name.split(".")[0] if "." in name else None
     if unit is not None and unit.startswith("u_") and unit not in unit_layers:
-        raise SystemExit(f"unit {unit} of {name} has no colour")
+        raise RuntimeError(f"unit {unit} of {name} has no colour")
     layer = unit_layers.get(unit, other_layer)
     picture.shapes(layer).insert(instance.bbox())
     counts[unit if unit in unit_layers else "other"] += 1
 
+if sum(counts.values()) == 0:
+    raise RuntimeError(f"no placed cells in {source}")
 if not macros:
-    raise SystemExit(f"no macros in {source}")
+    raise RuntimeError(f"no macros in {source}")
 if region_layer is None:
-    raise SystemExit(f"no regions in {source}")
+    raise RuntimeError(f"no regions in {source}")
 
 for name, count in counts.items():
     print(f"{name:16s} {count:7d}")
@@ -103,7 +106,7 @@ for name, box in macros:
 
 # legend east of the die, with the flow-inserted cells in grey
 entries = [(name, unit_layers[name]) for name, _ in units]
-entries.append(("other: flow-inserted cells", other_layer))
+entries.append(("other: flow buffers, clock tree", other_layer))
 entries.append(("SRAM: C capture, H history", macro_layer))
 entries.append(("register-file region", regions_layer))
 legend_x = die.right + 8.0
