@@ -35,8 +35,9 @@ foreach inst [$block getInsts] {
 # in the register file.
 global_route -start_incremental
 repair_design -slew_margin 20
-# Setup repair sizes and swaps thresholds only. Its rebuffering reads trees from global routes, which after
-# detailed routing can miss a pin and stop the stage (RSZ-0074).
+# Setup repair sizes and swaps thresholds only, failing paths to SLVT first, and repairs to 10 ps over the
+# period so that the sign-off extraction does not flip a path closed here. Its rebuffering reads trees from
+# global routes, which after detailed routing can miss a pin and stop the stage (RSZ-0074).
 repair_timing -setup -repair_tns 100 -setup_margin 10 -sequence "vt_swap,sizeup,swap" -skip_buffer_removal -skip_buffering \
   -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -skip_buffer_removal

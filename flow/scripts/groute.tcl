@@ -40,10 +40,8 @@ global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $congestion
 
-# Setup is repaired to 10 ps over the period, so that the sign-off extraction does not flip paths closed at the
-# flow's estimate, and failing paths take SLVT cells before they take buffers.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin 10 -sequence "unbuffer,vt_swap,sizeup,swap,buffer,clone,split"
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 global_route -start_incremental
 legalize
