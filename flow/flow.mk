@@ -198,16 +198,93 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.sha
 UNIT_PICTURE_DEF ?= final.def
 
 unit-picture: $(FLOW_BUILD)/$(UNIT_PICTURE_DEF)
+	@rm -f $(FLOW_BUILD)/reports/units.png
 	$(call flow_run,unit_picture,FLOW_PLATFORM=$(FLOW_PLATFORM) klayout -zz -rd source=$< \
 	  -rd image=$(FLOW_BUILD)/reports/units.png -r flow/scripts/unit_picture.py)
 	@cat $(FLOW_BUILD)/logs/unit_picture.log
 
+# hand-off views of the macro, from the final database, in build/handoff beside the flow's folder
+HANDOFF_BUILD ?= $(patsubst %/,%,$(dir $(FLOW_BUILD)))/handoff
+HANDOFF_THREADS ?= 2
+HANDOFF_TOLERANCE_PS ?= 2
+HANDOFF_TOLERANCE_PCT ?= 1
+handoff_env = $(flow_env) HANDOFF_BUILD=$(HANDOFF_BUILD)
+handoff_openroad = openroad -exit -no_init -threads $(HANDOFF_THREADS)
+handoff_scripts = flow/scripts/handoff_lef.tcl flow/scripts/handoff_pins.tcl flow/scripts/handoff_liberty.tcl \
+  flow/scripts/handoff_netlist.tcl flow/scripts/handoff_sdc.tcl flow/scripts/libraries_corner.tcl
+
+.PHONY: handoff handoff-check handoff-check-fault macro-views
+
+handoff: $(HANDOFF_BUILD)/views.sha256
+
+$(FLOW_BUILD)/handoff.sha: flow-force $(FLOW_BUILD)/final.gds
+	$(call flow_hash,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final_read.spef \
+	  $(handoff_scripts) constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl $(FLOW_BUILD)/lib.sha,HANDOFF_BUILD=$(HANDOFF_BUILD))
+
+# Each timing model is written in a session that loads its own corner alone.
+$(HANDOFF_BUILD)/views.sha256: $(FLOW_BUILD)/handoff.sha
+	@mkdir -p $(HANDOFF_BUILD)
+	$(call flow_run,handoff_lef,$(handoff_env) $(handoff_openroad) flow/scripts/handoff_lef.tcl)
+	$(call flow_run,handoff_pins,$(handoff_env) $(handoff_openroad) flow/scripts/handoff_pins.tcl)
+	$(call flow_run,handoff_liberty_ss,$(handoff_env) FLOW_CORNERS=ss $(handoff_openroad) flow/scripts/handoff_liberty.tcl)
+	$(call flow_run,handoff_liberty_ff,$(handoff_env) FLOW_CORNERS=ff $(handoff_openroad) flow/scripts/handoff_liberty.tcl)
+	$(call flow_run,handoff_netlist,$(handoff_env) $(handoff_openroad) flow/scripts/handoff_netlist.tcl)
+	$(call flow_run,handoff_sdc_func,$(handoff_env) FLOW_CORNERS="ss ff" HANDOFF_MODE=func $(handoff_openroad) flow/scripts/handoff_sdc.tcl)
+	$(call flow_run,handoff_sdc_shift,$(handoff_env) FLOW_CORNERS="ss ff" HANDOFF_MODE=shift $(handoff_openroad) flow/scripts/handoff_sdc.tcl)
+	@cp $(FLOW_BUILD)/final.gds $(HANDOFF_BUILD)/$(flow_top).gds
+	@cp $(FLOW_BUILD)/final.v $(HANDOFF_BUILD)/$(flow_top).v
+	@cp $(FLOW_BUILD)/final_read.spef $(HANDOFF_BUILD)/$(flow_top).spef
+	@cd $(HANDOFF_BUILD) && sha256sum $(addprefix $(flow_top),.gds .lef _ss.lib _ff.lib .v _pg.v .spef _func.sdc _shift.sdc _pins.txt) > $(@F)
+	@cat $@
+
+# the committed LEF and Liberty, taken from the views just built
+macro-views: $(HANDOFF_BUILD)/views.sha256
+	@mkdir -p macro
+	cp $(addprefix $(HANDOFF_BUILD)/$(flow_top),.lef _ss.lib _ff.lib) macro/
+
+# The views read back at each corner: OpenROAD reads the LEF and the corner's Liberty, and times ports of the
+# model in a netlist of its own against the same ports of the final database with its extraction.
+HANDOFF_CHECK_VIEWS ?= $(HANDOFF_BUILD)
+handoff_check_env = $(handoff_env) CHECK_VIEWS=$(HANDOFF_CHECK_VIEWS) CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+  CHECK_TOLERANCE_PCT=$(HANDOFF_TOLERANCE_PCT)
+
+handoff-check:
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/handoff_check
+	@failed=""; \
+	for corner in ss ff; do \
+	  figures=$(FLOW_BUILD)/handoff_check/block_$$corner.txt; \
+	  report=$(FLOW_BUILD)/handoff_check/views_$$corner.txt; \
+	  rm -f $$figures $$report; \
+	  $(handoff_check_env) FLOW_CORNERS=$$corner CHECK_SIDE=block CHECK_FIGURES=$$figures \
+	    $(handoff_openroad) flow/checks/handoff.tcl > $(FLOW_BUILD)/logs/handoff_block_$$corner.log 2>&1 \
+	    || { failed="$$failed $$corner"; grep -E "ERROR|Error" $(FLOW_BUILD)/logs/handoff_block_$$corner.log; continue; }; \
+	  $(handoff_check_env) FLOW_CORNERS=$$corner CHECK_SIDE=model CHECK_FIGURES=$$figures CHECK_REPORT=$$report \
+	    $(handoff_openroad) flow/checks/handoff.tcl > $(FLOW_BUILD)/logs/handoff_model_$$corner.log 2>&1 \
+	    || { failed="$$failed $$corner"; grep -E "ERROR|Error" $(FLOW_BUILD)/logs/handoff_model_$$corner.log; }; \
+	  cat $$report 2> /dev/null; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-check failed at:$$failed"; exit 1; fi
+
+# The same check on a copy of the views whose slow model has every delay and constraint 10% high.
+handoff-check-fault:
+	@rm -rf $(FLOW_BUILD)/handoff_fault && mkdir -p $(FLOW_BUILD)/handoff_fault
+	@cp $(addprefix $(HANDOFF_BUILD)/$(flow_top),.lef _ff.lib) $(FLOW_BUILD)/handoff_fault/
+	@perl -pe 's/(-?\d+\.\d+)/sprintf("%.5f", $$1 * 1.1)/ge if /^\s*values\(/' $(HANDOFF_BUILD)/$(flow_top)_ss.lib \
+	  > $(FLOW_BUILD)/handoff_fault/$(flow_top)_ss.lib
+	@if $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_VIEWS=$(FLOW_BUILD)/handoff_fault; then \
+	  echo "handoff-check passed a tampered slow model"; exit 1; \
+	fi
+	@grep -q "^FAIL SS" $(FLOW_BUILD)/handoff_check/views_ss.txt
+	@echo "handoff-check failed on a tampered slow model, as it must"
+
 # The whole flow to GDS, then sign-off in both modes at every corner, then the project's own checks. Both
-# parts run, and either failing fails the target. It takes hours and stays out of ci.
-signoff: $(FLOW_BUILD)/final.gds
+# parts run, and either failing fails the target. The hand-off views are built first, because the sign-off
+# compares the committed LEF and Liberty with them. It takes hours and stays out of ci.
+signoff: $(FLOW_BUILD)/final.gds handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_DB=final.odb CHECK_TREE_DB=final.odb || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=final.odb || status=1; \
 	exit $$status
 

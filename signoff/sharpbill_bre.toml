@@ -110,3 +110,16 @@ input_ns = [0.0, 0.452]
 output_ns = [0.0, 0.452]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
+
+# The committed macro views are rebuilt by make handoff from the final database, which make signoff runs first.
+[[rebuilt]]
+committed = "macro/sharpbill_bre.lef"
+built = "build/handoff/sharpbill_bre.lef"
+
+[[rebuilt]]
+committed = "macro/sharpbill_bre_ss.lib"
+built = "build/handoff/sharpbill_bre_ss.lib"
+
+[[rebuilt]]
+committed = "macro/sharpbill_bre_ff.lib"
+built = "build/handoff/sharpbill_bre_ff.lib"
