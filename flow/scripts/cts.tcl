@@ -26,20 +26,6 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# The RTL's clock gates are ICGx1 LVT cells. Under the tree builder the weak gate set the insertion floor: in
-# full-4 the large gated groups sat four buffer levels below their gates, and the latest register took 378 ps at
-# SS against the 350 ps of the clock-tree check. Each gate becomes an SLVT gate of the same function and pins,
-# sized by the registers that it clocks, before the tree is built.
-set gate_swaps [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
-  set sinks [llength [[[$inst findITerm GCLK] getNet] getITerms]]
-  set master [expr {$sinks > 64 ? "ICGx4_ASAP7_75t_SL" : $sinks > 16 ? "ICGx3_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL"}]
-  $inst swapMaster [$db findMaster $master]
-  dict incr gate_swaps $master
-}
-legalize
-
 # tree of SLVT buffers; the trunk gets its own rule after repair
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers -sink_clustering_enable \
@@ -184,7 +170,6 @@ puts $report [format "register tree root %s at %.1f, %.1f um; core centre %.1f, 
   [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}] [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]]
 puts $report "trunk nets (double width and spacing): [lmap net $trunk {$net getName}]"
 puts $report "clock buffers and gates $clock_cells, repair cells $repair_cells"
-puts $report "clock gates swapped to SLVT: [dict size $gate_swaps] sizes, [join [lmap {master count} $gate_swaps {format "%s %d" $master $count}] {, }]"
 puts $report [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 puts $report [join $balance \n]
 
