@@ -9,6 +9,9 @@ CHECK_REGION ?= regfile
 CHECK_REGION_CELLS ?= $(CHECK_REGFILE)
 CHECK_REGION_GAP ?= 5
 FOUR_STATE_STIMULUS ?= tests/cases/capture.stim.hex
+COMBINER_MUTANT ?= tests/cases/combiner_partial_valid_stuck_1.patch
+GATESIM_NETLIST ?= $(FLOW_BUILD)/synth.v
+GATESIM_RUNS ?= test_mode
 
 # The checks read what the flow left and build nothing, so a missing database fails them. Clocks are propagated
 # on every database after placement.
@@ -26,7 +29,8 @@ scan_shift_runner = $(wildcard $(addprefix flow/checks/scan_shift.,py sh tcl))
 scan_shift_interpreter = $(if $(filter %.py,$(scan_shift_runner)),python3,$(if $(filter %.sh,$(scan_shift_runner)),bash,$(check_openroad)))
 
 .PHONY: own-checks own-checks-fault four-state four-state-fault clock-tree clock-tree-fault vt-share vt-share-fault \
-  regfile-ports regfile-ports-fault regfile-region regfile-region-fault scan-shift scan-shift-fault
+  regfile-ports regfile-ports-fault regfile-region regfile-region-fault scan-shift scan-shift-fault \
+  combiner-mutant combiner-mutant-fault gatesim-test-mode gatesim-test-mode-fault
 
 own-checks: four-state clock-tree vt-share regfile-ports regfile-region scan-shift
 
@@ -128,3 +132,33 @@ scan-shift:
 # that chain fails and every other chain passes.
 scan-shift-fault:
 	$(flow_env) python3 flow/checks/scan_shift.py --fault
+
+# The combiner with partial_valid stuck at 1 against the original, each driving its own covariance sets. The
+# mutant's sets must match wherever a report can read them, for every reachable state.
+combiner-mutant:
+	flow/checks/combiner_mutant.sh $(FLOW_BUILD)/combiner_mutant $(COMBINER_MUTANT)
+
+# partial_valid stuck at 0 drops every interference beat, which must give a counterexample.
+combiner-mutant-fault:
+	@if flow/checks/combiner_mutant.sh $(FLOW_BUILD)/combiner_mutant_fault tests/cases/combiner_partial_valid_stuck_0.patch; then \
+	  echo "combiner-mutant proved partial_valid stuck at 0"; exit 1; \
+	fi
+	@ls $(FLOW_BUILD)/combiner_mutant_fault/combiner_mutant/engine_*/trace.vcd
+	@echo "combiner-mutant gave a counterexample for partial_valid stuck at 0, as it must"
+
+# the bench's test_mode runs on a netlist, with the kit's cell models
+gatesim-test-mode:
+	$(flow_env) flow/checks/gatesim_test_mode.sh $(FLOW_BUILD)/gatesim_test_mode $(GATESIM_NETLIST) $(GATESIM_RUNS)
+
+# The same runs on a copy of the netlist whose reset synchronizer ignores test_mode, which must fail.
+gatesim-test-mode-fault:
+	@mkdir -p $(FLOW_BUILD)/gatesim_test_mode_fault
+	@sed 's/^\(\s*\.A(\)test_mode)/\11'"'"'b0)/' $(GATESIM_NETLIST) > $(FLOW_BUILD)/gatesim_test_mode_fault/netlist.v
+	@if cmp -s $(GATESIM_NETLIST) $(FLOW_BUILD)/gatesim_test_mode_fault/netlist.v; then \
+	  echo "gatesim-test-mode-fault: no cell input on test_mode to cut in $(GATESIM_NETLIST)"; exit 1; \
+	fi
+	@if $(flow_env) flow/checks/gatesim_test_mode.sh $(FLOW_BUILD)/gatesim_test_mode_fault \
+	    $(FLOW_BUILD)/gatesim_test_mode_fault/netlist.v test_mode; then \
+	  echo "gatesim-test-mode passed a netlist without the test_mode bypass"; exit 1; \
+	fi
+	@echo "gatesim-test-mode failed without the test_mode bypass, as it must"

@@ -67,3 +67,30 @@ ct-3 meets the skew limit with room, and misses insertion at SS by about 20 ps. 
 groups set the floor: the registers under ``u_regfile.stream_slice[0].u_lag.u_operand_gate`` (107)
 reach 341.7 ps in ct-0 already, through the macro tree, an ICGx1 and four levels of their own tree.
 A faster gate cell or a shallower tree below the large gates is the next step for insertion.
+
+ct-4: SLVT clock gates (full-5, first start)
+--------------------------------------------
+
+The tree stage of dcb2c40 swapped each ICGx1 (LVT) gate before the tree for an SLVT gate sized by the
+registers it clocks: ICGx4 above 64, ICGx3 above 16, ICGx2 below (205 gates). The placed database was
+full-5's (RTL of ed19b1d), and the stage's balance step ran as in ct-3. Read before timing repair, on
+a copy of the stage up to its first legalization:
+
+.. code-block:: text
+
+   balance pass 1: 567 branches, 261.7 to 457.3 ps, target 409.6 ps; 59 delay buffers passed, 0 buffers added
+   balance pass 2: 567 branches, 261.7 to 428.4 ps, target 419.3 ps; 0 delay buffers passed, 2886 buffers added
+   balance pass 3: 567 branches, 360.2 to 428.4 ps, target 420.2 ps; 0 delay buffers passed, 1067 buffers added
+   ss: insertion 397.3 to 434.9 ps, mean 411.8 ps, skew 37.7 ps over 19195 clock pins; SRAMs 404.1 to 411.1 ps
+   ff: insertion 272.9 to 310.9 ps, mean 288.3 ps, skew 38.0 ps over 19195 clock pins; SRAMs 280.9 to 286.0 ps
+
+The stronger gates made the gated branches later, not earlier. The latest groups after balancing are
+small and large gated groups alike (``u_input.u_config.g_entry[17].u_sequence_gate`` 428.4 ps,
+``u_covariance.g_set[3]`` 423.7 ps), so the target, the latest group of at least 100 registers, rose
+from about 370 ps in ct-3 to 409.6 ps, and 3,953 balance buffers brought every free leaf up to it. The
+larger gates load the macro tree that the tree builder puts above the gates, whose delay buffers are
+chosen before the gates' own delay is known. Setup at SS read -62.7 ps before repair, 4,530 endpoints,
+with the worst path (``u_sinr.report_phase[2]`` to ``u_sinr.form_sums[23]``) launched behind ten
+balance buffers at 428.1 ps. The swap was taken out (dc605b9), and full-5 went on with the gates of
+full-4. Not tried yet: one gate size for all, a gate swap after the tree with the macro tree rebalanced,
+and splitting the large groups over several gates in the RTL.
