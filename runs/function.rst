@@ -30,3 +30,15 @@ cycle), and the combiner's ``partial_valid`` stuck at 1, which makes a beat with
 set with its own value; it is believed equivalent, with no proof. The three branches not reached are a
 constant branch of the combiner's heap, the covariance count's saturation at 65,535 (an occasion has
 at most 28,672 samples) and the history wrapper's forwarding.
+
+fn-4: the registered entry-read select and the review cases
+-----------------------------------------------------------
+
+``make function THREADS=3`` on 1f9ec6b: RTL of ed19b1d (the register file's entry-read select decoded a
+cycle ahead of the read) with the bench of 1f9ec6b (directed occasions for DR-18 in ``sinr`` and DR-20 in
+``capture``, and the handshake monitor of DR-19 in ``reset_phases``). Bench 14 of 14 items, RTL
+simulation 29.5 s; lines 100%, branches 99.5%. Mutants: 96.7% over all modules and 95% in control logic,
+with the same two survivors as fn-3 (the history wrapper's forwarding, which the report order never
+reaches, and the combiner's ``partial_valid`` stuck at 1, now proved equivalent at the covariance sets
+by ``make combiner-mutant``). The same run on ed19b1d's bench, before the review cases, gave the same
+figures.

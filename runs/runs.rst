@@ -138,3 +138,27 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - 147,916 (final)
      - n/a
      - full_run.rst
+   * - fn-4
+     - 2026-12-22
+     - ed19b1d (bench of 1f9ec6b)
+     - function: bench, coverage, mutants passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - function.rst
+   * - ct-4
+     - 2026-12-22
+     - ed19b1d (full-5 placement)
+     - clock tree with SLVT gates, balanced; no repair
+     - -62.7 (before repair)
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - not counted
+     - n/a
+     - clock_tree.rst

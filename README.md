@@ -4,85 +4,91 @@ sharpbill-bre is the L1-RSRP and L1-SINR beam report engine of an FR2 handset mo
 flat ASAP7 hard macro, `sharpbill_bre`, clocked at 1105.92 MHz (904 ps). It takes post-FFT resource
 elements four a cycle on a 256-bit AXI4-Stream, measures the configured beam pairs of up to eight
 component carriers, and reports the best pairs on a 64-bit AXI4-Stream within 300 cycles of an
-occasion's last RE. Six SRAMs hold pilot capture and beam history. The design is not signed off:
-the whole sign-off has run to its verdict on runs full-1 and full-4 (a whole `make signoff` on a clean
-checkout of 0fadfc5), and the misses of full-4 stand in `signoff/pending`.
+occasion's last RE. Six SRAMs hold pilot capture and beam history.
 
-![Final database of full-4 (frozen RTL, clean checkout of 0fadfc5), cells and filler drawn by flow/scripts/picture.py, wires not drawn: register-file region outlined, capture SRAMs north and south over the lanes, history SRAMs in the east band](doc/layout.png)
+The design is not signed off. The whole sign-off last ran to its verdict on full-4 (RTL of 66c02e1),
+whose misses stand in `signoff/pending`. The RTL has changed once since, for the worst setup path of
+full-4: the register file's entry-read select is now registered a cycle ahead of the read (ed19b1d). Run
+full-5 takes that RTL through the same frozen outline; at the commit of this page it has passed
+synthesis and placement and is in the clock tree stage, so no sign-off figure of the current RTL exists
+yet.
+
+![Placed database of full-5 (RTL of ed19b1d), each unit's cells in their own colour by flow/scripts/unit_picture.py: input stage west, lanes and combiner around the capture SRAMs C0 to C3, register-file region dotted in the middle, history SRAMs H0 and H1 with the SINR unit, sorter, report and output east; part of the SINR unit and the covariance sets are placed in the southwest and east corners](doc/layout.png)
 
 ## Targets and results
 
-Figures name the run that gave them; runs are listed in `runs/runs.rst`. Function figures come from
-`signoff run ... --only lock,design,bench,coverage,mutants` on the frozen RTL (66c02e1) with the
-bench of d27489a (run fn-3); the layout figures from full-1, whose sign-off run read the final
-database of the ECO script of 20bb2ea and the configuration of c6c2cb3, and from full-2 (clock tree
-balance of 000412c) where marked.
+Figures name the run that gave them; runs are listed in `runs/runs.rst`. Sign-off and layout figures
+after placement are full-4's, on the RTL of 66c02e1 (a whole `make signoff` on a clean checkout of
+0fadfc5); they do not yet cover the change of ed19b1d. Synthesis and placement figures of the current
+RTL are full-5's (clone of 258c703 from synthesis to placement). Function figures are from `make
+function` on 1f9ec6b (run fn-4).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| REs accepted a cycle, sustained | at least 4 | 4.000 | bench `case=workload`, fn-3 and full-1 |
-| report latency, worst report (24 pairs) | at most 300 cycles | 125 cycles | bench `case=workload`, fn-3 and full-1 |
-| bench runs on the RTL | all pass | 11 of 11 | fn-3, full-1 |
-| bench runs on the synthesized and final netlists | all pass | 22 of 22 | full-1 sign-off (gatesim) |
-| line and branch coverage | at least 90% | 100% lines, 99.5% branches | fn-3 |
-| mutants, all modules and control logic | at least 85% | 29 of 30 (96.7%), 19 of 20 (95%) | fn-3; full-1 sign-off passes mutants |
-| control outputs known after reset (Icarus, four-state) | no X or Z | passed, 17,037 cycles | `make four-state`, full-1 own checks |
-| scan shift through every chain, final netlist | all chains | 16 of 16, 1,196 to 1,197 flops | full-1 own checks |
+| REs accepted a cycle, sustained | at least 4 | 4.000 | bench `case=workload`, fn-4 |
+| report latency, worst report (24 pairs) | at most 300 cycles | 125 cycles | bench `case=workload`, fn-4 |
+| bench runs on the RTL | all pass | 11 of 11 | fn-4 |
+| bench runs on the synthesized and final netlists | all pass | 22 of 22 | full-4 sign-off (gatesim) |
+| line and branch coverage | at least 90% | 100% lines, 99.5% branches | fn-4 |
+| mutants, all modules and control logic | at least 85% | 96.7% all, 95% control; survivors 9 (history forwarding, unreachable by the report order) and 108 (combiner, proved equivalent by `make combiner-mutant`) | fn-4 |
+| control outputs known after reset (Icarus, four-state) | no X or Z | passed, 17,037 cycles | full-4 own checks |
+| scan shift through every chain, final netlist | all chains | 16 of 16, 1,196 to 1,197 flops | full-4 own checks |
 | SLVT share | at most 35% | 4.25% | full-4 own checks |
 | register-file ports at SS (first deliverable) | met | stream 0 entry read -74.6 ps (missed), stream 1 read +1.2 ps, report read +43.9 ps, sum writes +1.8 and +3.4 ps | full-4 own checks |
-| register file in one region beside the lanes (second deliverable) | yes | every cell inside, 2.00 um from the lanes | full-1 own checks |
-| cells at synthesis | at most 1.5 x 100,000 | 116,105 | full-1 |
-| starting utilization, outline | 52%, 1.5:1 | 52.6%, core 250.992 x 167.400 um, die 253.152 x 169.560 um | full-1 floorplan |
-| setup slack at SS after placement | within 45 ps of the period | -3.0 ps | full-1 |
-| clock insertion, every sink | at most 350 ps at every corner | tool's tree: SS 283.7 to 409.1 ps (full-1); balanced: SS 331.5 to 375.6 ps, FF 234.9 to 265.7 ps (missed at SS) | full-1, full-2 clock tree |
-| clock skew | at most 80 ps | tool's tree: SS 125.4 ps (full-1); balanced: SS 44.1 ps, FF 30.7 ps | full-1, full-2 clock tree |
-| final clock tree, own extraction | 350 ps, 80 ps | SS 311.8 to 378.0 ps, skew 66.1 ps (insertion missed); FF 266.0 ps, skew 41.9 ps; TT 301.1 ps, skew 47.2 ps | full-4 own checks |
-| global routing overflow | none | none | full-1 |
-| detailed routing | no violation | router 0 after the ECO; sign-off routing check below | full-1 |
-| detailed routing, balanced tree | no violation | router 0 after six passes, 1,036,190 um | full-2 route |
-| setup at SS, sign-off | met | -74.6 ps, 36 of 38,860 endpoints (`u_regfile.stream_slice[0]` entry read: gated-branch skew and a long-wire buffer) | full-4 sign-off |
+| register file in one region beside the lanes (second deliverable) | yes | every cell inside, 2.00 um from the lanes | full-4 own checks |
+| cells at synthesis | about 50,000 estimated; planned size by unit in the specification (Size) | 117,063 | full-5 synthesis |
+| outline | 1.5:1, die 42,900 to 42,925 um2 | core 250.992 x 167.400 um, die 253.152 x 169.560 um (42,924.5 um2), 52.9% | full-5 floorplan |
+| setup slack at SS after placement | within 45 ps of the period | -21.5 ps (`u_sinr.form_sums`) | full-5 placement |
+| clock insertion, every sink | at most 350 ps at every corner | SS 311.8 to 378.0 ps (missed), FF 266.0 ps, TT 301.1 ps | full-4 own checks |
+| clock skew | at most 80 ps | SS 66.1 ps, FF 41.9 ps, TT 47.2 ps | full-4 own checks |
+| global routing overflow | none | none | full-4 |
+| detailed routing | no violation | router 0 after the ECO; routing check passed | full-4 |
+| setup at SS, sign-off | met | -74.6 ps, 36 of 38,860 endpoints (`u_regfile.stream_slice[0]` entry read) | full-4 sign-off |
 | hold at every corner, sign-off | met | met, worst +1.5 ps | full-4 sign-off |
 | slew | at most 320 ps | 13 pins over at SS and TT, 22 at FF (worst 352.1 ps) | full-4 sign-off |
-| DRC | clean | passed (M7.W.2 of full-1 cleared by the four-column via stacks) | full-4 sign-off |
-| LVS, equivalence with synthesis and RTL | pass | pass | full-1 sign-off |
-| IR drop, static | at most 3% | VDD 2.41%, VSS 2.52% | full-1 sign-off |
-| routing check | no violation | passed | full-4 sign-off |
+| DRC | clean | passed | full-4 sign-off |
+| LVS, equivalence with synthesis and RTL | pass | pass | full-4 sign-off |
+| IR drop, static | at most 3% | passed (VDD 2.41%, VSS 2.52% in full-1) | full-4 sign-off |
 | power at TT | recorded, goals checked | 102.24 mW; goals passed | full-4 sign-off |
-| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; open slack (setup at SS) and electrical (slew); drc, clocks and routing failed only on pending rows left from full-1, now removed | full-4 |
+| hand-off views (LEF, Liberty SS and FF) | rebuilt equal to the committed ones | not yet built from a final database of the current RTL | none |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; open slack (setup at SS) and electrical (slew) | full-4 |
 
 ## Status
 
 Closed:
-- the specification (`doc/spec.rst`), interface (`doc/interface.rst`) and review table
-  (`doc/design_review.rst`, DR-1 to DR-17);
+- the specification (`doc/spec.rst`), interface (`doc/interface.rst`), integration notes
+  (`doc/integration.rst`) and review table (`doc/design_review.rst`, DR-1 to DR-20). DR-18 (covariance
+  sums at normal interference) and DR-20 (IMR samples in the lane rotation) do not hold for the design,
+  and DR-19 (reset assertion at the handshakes) is settled in the interface's reset rules; each has its
+  bench run;
 - the bit-accurate reference model and the generated bench cases;
-- the full RTL at `ENTRIES = 24`, frozen at 66c02e1 (`doc/spec.rst`, RTL freeze), and the
-  self-checking testbench, whose eleven runs pass on the RTL and on both netlists, with coverage and
-  mutant bars met;
+- the RTL at `ENTRIES = 24` and the self-checking testbench, whose eleven runs pass, with coverage and
+  mutant bars met; the combiner's surviving mutant is proved equivalent at every covariance set that a
+  report can read (`make combiner-mutant`, runs/combiner_mutant.rst); the bench's `test_mode` runs pass
+  on the synthesized and stitched netlists (`make gatesim-test-mode`, runs/test_mode_gates.rst);
 - constraints for the `func` and `shift` modes; the flow through global placement, the floorplan check,
   the four-state check and the early sign-off run in CI;
-- the flow after placement: 16 scan chains stitched by placement, clock tree with branch balancing,
-  global and detailed routing, ECO, final database, netlist and GDS, and `make signoff`, which has run
-  to its verdict (full-1, runs/full_run.rst);
-- clock skew: the balancing step after the tree (runs/clock_tree.rst) takes the skew from 86.5 ps
-  before repair (125.4 ps after) to 28.5 ps before repair and 44.1 ps after (full-2).
+- the flow after placement to GDS, `make signoff` (full-1 and full-4 ran it to its verdict), the ECO as
+  passes on their own extraction (`flow/scripts/eco.sh`, not yet run), and `make handoff`, which writes
+  the LEF, Liberty at SS and FF, both netlists, SPEF and SDC, with `make handoff-check` reading them back
+  (shown on a placed database only);
+- the outline, columns and macro placement fixed at the RTL freeze's values, which the die-area goal of
+  the specification now holds.
 
-Open (each miss of the whole run stands in `signoff/pending` with its figure):
-- Setup at SS: -74.6 ps in full-4, 36 endpoints, worst on the register file's stream 0 entry read
-  (`lag_restart` under the product gate, clocked 42.6 ps after the capture under the add gate, and a
-  163 ps buffer stage on a long wire); the ECO's sizing left it. The form-sum miss of full-1 is gone
-  with the balanced tree.
-- Clock insertion: 378.0 ps at SS on the final database (full-4) against 350 ps; FF and TT pass. The
-  large gated branches (four levels below an ICGx1 reached through the clock-gate macro tree) set the
-  floor.
-- Slew: 13 pins over 320 ps at SS and TT, 22 at FF (full-4, worst 352.1 ps); the ECO's slew repair
-  reads wire-load estimates for nets it has not extracted.
-- Cleared by full-4: DRC M7.W.2 (four-column via stacks), port skew (balanced tree), the M4 routing
-  markers (trunk rule on M6 and M7 only); IR drop with the new stacks passed.
-- Size. 116,105 cells at synthesis against about 50,000 planned; the input stage (34,944) and the
-  register file (32,411) are the largest units (runs/first_synthesis.rst, runs/area_and_floorplan.rst).
-- The history wrapper's posted-write forwarding is not reached by any report order (a mutant there
-  survives); a mutant of the combiner's `partial_valid` survives and is believed equivalent, unproved.
+Open (each miss of the last whole run stands in `signoff/pending` with its figure):
+- Setup at SS: -74.6 ps in full-4 on the register file's stream 0 entry read. The RTL now registers
+  the read select a cycle ahead (ed19b1d), which takes the entry decode and the restart's fanout out of
+  the read cycle; full-5 has not yet timed it after routing. Placement of full-5 reads -21.5 ps on the
+  SINR unit's form sums, whose unit lies partly in the southwest corner (picture above).
+- Clock insertion at SS: 378.0 ps against 350 ps (full-4). SLVT clock gates swapped in ahead of the tree
+  made the tree later, 397.3 to 434.9 ps (runs/clock_tree.rst, ct-4), and were taken out.
+- Slew: 13 pins over 320 ps at SS and TT, 22 at FF (full-4). The flow now repairs slew 20% under the
+  limit at global route and in the ECO; not yet run through.
+- Register-file ports: the stream 0 entry read fails (full-4); the other ports pass with 1.2 to 43.9 ps.
+- Hand-off views: no final database of the current RTL yet, so `macro/` holds no LEF or Liberty and the
+  sign-off's rebuilt check stands in the pending list. Release 1.0 is not made.
+- The history wrapper's posted-write forwarding is unreachable by the report order that the
+  specification fixes, so mutant 9 survives; the forwarding stays.
 
 ## Layout of the repository
 
