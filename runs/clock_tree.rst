@@ -84,13 +84,26 @@ a copy of the stage up to its first legalization:
    ss: insertion 397.3 to 434.9 ps, mean 411.8 ps, skew 37.7 ps over 19195 clock pins; SRAMs 404.1 to 411.1 ps
    ff: insertion 272.9 to 310.9 ps, mean 288.3 ps, skew 38.0 ps over 19195 clock pins; SRAMs 280.9 to 286.0 ps
 
-The stronger gates made the gated branches later, not earlier. The latest groups after balancing are
-small and large gated groups alike (``u_input.u_config.g_entry[17].u_sequence_gate`` 428.4 ps,
-``u_covariance.g_set[3]`` 423.7 ps), so the target, the latest group of at least 100 registers, rose
-from about 370 ps in ct-3 to 409.6 ps, and 3,953 balance buffers brought every free leaf up to it. The
-larger gates load the macro tree that the tree builder puts above the gates, whose delay buffers are
-chosen before the gates' own delay is known. Setup at SS read -62.7 ps before repair, 4,530 endpoints,
-with the worst path (``u_sinr.report_phase[2]`` to ``u_sinr.form_sums[23]``) launched behind ten
-balance buffers at 428.1 ps. The swap was taken out (dc605b9), and full-5 went on with the gates of
-full-4. Not tried yet: one gate size for all, a gate swap after the tree with the macro tree rebalanced,
-and splitting the large groups over several gates in the RTL.
+The stronger gates did not make the tree earlier. The latest groups after balancing are small and
+large gated groups alike (``u_input.u_config.g_entry[17].u_sequence_gate`` 428.4 ps,
+``u_covariance.g_set[3]`` 423.7 ps), so the target, the latest group of at least 100 registers, stood at
+409.6 ps, and 3,953 balance buffers brought every free leaf up to it. Setup at SS read -62.7 ps before
+repair, 4,530 endpoints, with the worst path (``u_sinr.report_phase[2]`` to ``u_sinr.form_sums[23]``)
+launched behind ten balance buffers at 428.1 ps. The swap was taken out (dc605b9).
+
+The same stage with the ICGx1 gates on the same placed database (full-5's second start) gave a tree
+as late, so the swap is not what made it late (balance lines before repair, insertion from the stage's
+report after repair):
+
+.. code-block:: text
+
+   balance pass 1: 569 branches, 262.0 to 470.0 ps, target 408.5 ps; 45 delay buffers passed, 0 buffers added
+   balance pass 3: 569 branches, 333.5 to 413.2 ps, target 411.3 ps; 0 delay buffers passed, 1005 buffers added
+   ss: insertion 386.3 to 423.4 ps, mean 404.7 ps, skew 37.1 ps over 19195 clock pins; SRAMs 391.6 to 399.4 ps
+
+The balance target is 409.6 ps with the SLVT gates and 408.5 ps without. Against ct-3 (full-1's placement,
+before repair), full-5's placement moves the balance target from about 370 ps to 408.5 ps with the same
+scripts; the cause is not found yet. The SINR unit and the covariance sets, placed on both sides of the
+register-file band in full-5 (README picture), are the first suspect, since their gated groups are
+among the latest. Not tried yet: one gate size for all, a gate swap after the tree with the macro tree
+rebalanced, and splitting the large groups over several gates in the RTL.

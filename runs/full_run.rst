@@ -311,3 +311,53 @@ failed at SS, insertion 378.0 ps against 350 ps (skew 66.1 ps passes), passed at
 and TT (301.1 ps, 47.2 ps); vt-share passed (SLVT 4.25%); regfile-ports failed on the stream 0 entry
 read (-74.6 ps; stream 1 read +1.2, report read +43.9, sum writes +1.8 and +3.4 ps); regfile-region
 passed; scan-shift passed, 16 chains of 1,196 to 1,197 flops; floorplan check passed.
+
+full-5: the registered entry-read select, in progress
+=====================================================
+
+A clone (``/var/cache`` on the build machine) of ed19b1d, eight threads, with ``make route`` so that the
+ECO and final stages can follow from a later commit whose changes do not reach the stages before them.
+RTL of ed19b1d: the register file's entry-read select of each stream is a one-hot register decided in
+the lag unit's product stage, a cycle ahead of the read, instead of the entry decode ANDed with the
+restart in the read cycle (full-4's worst setup path, -74.6 ps).
+
+- Synthesis: 117,063 cells (full-4 116,105); 958 more, 815 of them in the register file, for the 48
+  select registers and their decode. 447 s, on a machine about twice as slow as full-4's for the same
+  script.
+- Floorplan, first start: the outline was derived from the synthesized area and came out at 256.608 x
+  171.720 um, over the specification's die-area goal of 42,900 to 42,925 um2. The run was stopped, and
+  the floorplan now places the freeze's outline, columns and six macros as fixed values (258c703). The
+  second start gave the freeze's die, 253.152 x 169.560 um, and the same macro origins, at 52.9%.
+- Placement (753 s): 125,783 cells; setup at SS -21.5 ps, TNS -158.5 ps with ideal clocks (full-4
+  -3.0 ps). Every failing endpoint is ``u_sinr.form_sums``. The worst path's select,
+  ``u_sinr.report_phase[2]``, fans out through a BUFx5 to 41 loads and then takes 188.9 ps in one
+  OA211x2 stage with 4.3 fF of load: a long wire. In the unit picture (README) part of the SINR unit
+  lies in the southwest corner below lanes 2 and 3 and the rest east of the register file, so the
+  select crosses the register-file band.
+- Clock tree, first start (dcb2c40): with SLVT clock gates ahead of the tree the balanced tree stood at
+  397.3 to 434.9 ps at SS before repair (run ct-4 in clock_tree.rst), and setup repair with a 10 ps margin and VT swap first found 4,869 endpoints and had
+  not finished its first iteration after 35 minutes; the run was stopped. The gates and the tree-stage
+  repair went back to full-4's (dc605b9).
+- Clock tree, second start (dc605b9): before repair, setup at SS -81.9 ps, 4,696 endpoints, TNS
+  -3,579.9 ps (the repair's own table), worst ``u_sinr.form_sums[23]``. Setup repair took it to -23.3
+  ps on 474 endpoints (worst ``u_sinr.covariance_scaled[26]``): 1,539 cells resized, 1,236 of them to
+  SLVT, 114 buffers, 30 clones, in about 50 minutes. Hold repair then found 11,835 endpoints at FF, worst
+  -66.8 ps on a scan input (``u_regfile.u_cross.entry_slice[1].value[26]/SI``).
+  After hold repair and legalization (5,884 s in all): 143,600 cells, SLVT 5.0%, 12,021 repair cells;
+  setup at SS -23.6 ps, TNS -3,019.3 ps; hold at FF -31.7 ps, TNS -14,321.4 ps (full-4's tree stage: -0.5
+  and -27.9 ps). The balanced tree is SS 386.3 to 423.4 ps, skew 37.1 ps, FF 265.2 to 302.0 ps, skew
+  36.9 ps, about 45 ps later than full-4's at the same scripts (balance target 408.5 ps against about
+  370 ps); the cause is not found yet (clock_tree.rst, ct-4).
+
+.. code-block:: text
+
+   cells 143600, SLVT 7233 (5.0%)
+   balance pass 1: 569 branches, 262.0 to 470.0 ps, target 408.5 ps; 45 delay buffers passed, 0 buffers added
+   ss: insertion 386.3 to 423.4 ps, mean 404.7 ps, skew 37.1 ps over 19195 clock pins; SRAMs 391.6 to 399.4 ps
+   setup ss: wns -23.6 ps, tns -3019.3 ps
+   hold ff: wns -31.7 ps, tns -14321.4 ps
+
+- Global route started at 22:04 on the database above; it had not finished at this record. The hold
+  repair of the tree stage found 11,835 endpoints, the worst on a scan input, where a chain joins flops
+  of differently balanced branches; how many of them are scan inputs was not counted. After repair the five worst
+  hold endpoints in the stage's report are all scan inputs (-31.7 to -29.9 ps).

@@ -162,3 +162,15 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - not counted
      - n/a
      - clock_tree.rst
+   * - full-5
+     - 2026-12-22
+     - ed19b1d (clone of dc605b9 from the tree stage; floorplan of 258c703)
+     - clock tree; global route running at this record
+     - -21.5 (placement), -23.6 (tree)
+     - -158.5 (placement), -3,019.3 (tree)
+     - -31.7 (tree)
+     - not yet
+     - not yet
+     - 117,063 (synthesis), 143,600 (tree)
+     - 26,774 (tree, design area as the stage reports it, macros included)
+     - full_run.rst

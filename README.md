@@ -10,8 +10,8 @@ The design is not signed off. The whole sign-off last ran to its verdict on full
 whose misses stand in `signoff/pending`. The RTL has changed once since, for the worst setup path of
 full-4: the register file's entry-read select is now registered a cycle ahead of the read (ed19b1d). Run
 full-5 takes that RTL through the same frozen outline; at the commit of this page it has passed
-synthesis and placement and is in the clock tree stage, so no sign-off figure of the current RTL exists
-yet.
+synthesis, placement and the clock tree and is in global routing, so no sign-off figure of the current
+RTL exists yet.
 
 ![Placed database of full-5 (RTL of ed19b1d), each unit's cells in their own colour by flow/scripts/unit_picture.py: input stage west, lanes and combiner around the capture SRAMs C0 to C3, register-file region dotted in the middle, history SRAMs H0 and H1 with the SINR unit, sorter, report and output east; part of the SINR unit and the covariance sets are placed in the southwest and east corners](doc/layout.png)
 
@@ -39,8 +39,10 @@ function` on 1f9ec6b (run fn-4).
 | cells at synthesis | about 50,000 estimated; planned size by unit in the specification (Size) | 117,063 | full-5 synthesis |
 | outline | 1.5:1, die 42,900 to 42,925 um2 | core 250.992 x 167.400 um, die 253.152 x 169.560 um (42,924.5 um2), 52.9% | full-5 floorplan |
 | setup slack at SS after placement | within 45 ps of the period | -21.5 ps (`u_sinr.form_sums`) | full-5 placement |
-| clock insertion, every sink | at most 350 ps at every corner | SS 311.8 to 378.0 ps (missed), FF 266.0 ps, TT 301.1 ps | full-4 own checks |
-| clock skew | at most 80 ps | SS 66.1 ps, FF 41.9 ps, TT 47.2 ps | full-4 own checks |
+| setup and hold after the clock tree | met | setup at SS -23.6 ps, hold at FF -31.7 ps (scan inputs) | full-5 tree stage |
+| clock insertion, every sink | at most 350 ps at every corner | final: SS 311.8 to 378.0 ps (missed), FF 266.0 ps, TT 301.1 ps (full-4); tree stage of the current RTL: SS 386.3 to 423.4 ps (missed), FF 265.2 to 302.0 ps (full-5) | full-4 own checks, full-5 tree stage |
+| clock skew | at most 80 ps | final: SS 66.1 ps, FF 41.9 ps, TT 47.2 ps (full-4); tree stage: SS 37.1 ps, FF 36.9 ps (full-5) | full-4 own checks, full-5 tree stage |
+| SLVT share, tree stage | at most 35% | 5.0% | full-5 tree stage |
 | global routing overflow | none | none | full-4 |
 | detailed routing | no violation | router 0 after the ECO; routing check passed | full-4 |
 | setup at SS, sign-off | met | -74.6 ps, 36 of 38,860 endpoints (`u_regfile.stream_slice[0]` entry read) | full-4 sign-off |
@@ -80,8 +82,12 @@ Open (each miss of the last whole run stands in `signoff/pending` with its figur
   the read select a cycle ahead (ed19b1d), which takes the entry decode and the restart's fanout out of
   the read cycle; full-5 has not yet timed it after routing. Placement of full-5 reads -21.5 ps on the
   SINR unit's form sums, whose unit lies partly in the southwest corner (picture above).
-- Clock insertion at SS: 378.0 ps against 350 ps (full-4). SLVT clock gates swapped in ahead of the tree
-  made the tree later, 397.3 to 434.9 ps (runs/clock_tree.rst, ct-4), and were taken out.
+- Clock insertion at SS: 378.0 ps against 350 ps (full-4). On full-5's placement the same tree scripts
+  give 386.3 to 423.4 ps at the tree stage, with a balance target about 40 ps later than on full-4's; the
+  cause is not found yet. SLVT clock gates swapped in ahead of the tree did not help (397.3 to 434.9 ps
+  before repair, runs/clock_tree.rst, ct-4) and were taken out.
+- Hold at the tree stage: -31.7 ps at FF after repair on full-5, worst on scan inputs, where a chain
+  joins flops of differently balanced branches; global routing's repair follows.
 - Slew: 13 pins over 320 ps at SS and TT, 22 at FF (full-4). The flow now repairs slew 20% under the
   limit at global route and in the ECO; not yet run through.
 - Register-file ports: the stream 0 entry read fails (full-4); the other ports pass with 1.2 to 43.9 ps.
