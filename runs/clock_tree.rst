@@ -107,3 +107,18 @@ scripts; the cause is not found yet. The SINR unit and the covariance sets, plac
 register-file band in full-5 (README picture), are the first suspect, since their gated groups are
 among the latest. Not tried yet: one gate size for all, a gate swap after the tree with the macro tree
 rebalanced, and splitting the large groups over several gates in the RTL.
+
+On full-5's tree-stage database (after repair), the clock path above each gate was read back from the
+gate to the port. Every gate sits below the port buffer, the trunk's BUFx12f and eight or nine BUFx16f
+levels of the gate tree that the tool builds with its own delay buffers, and the latest groups then
+carry one or two balance buffers more:
+
+.. code-block:: text
+
+   u_regfile.u_energy.entry_slice[5].u_clock_gate   64 registers, 419.0 ps, 13 cells above the gate
+   u_input.u_decoder.u_tracker_gate                552 registers, 414.6 ps, 12 cells above, 4 of them balance buffers
+   u_input.u_input_gate                            267 registers, 413.5 ps, 12 cells above, 3 of them balance buffers
+
+The two largest gated groups were brought later by the balance step, so neither sets the target; the
+anchor that does was not identified in this reading. A shallower gate tree (fewer of the tool's delay
+buffers above the gates) would lower every gated group at once, and is the next trial for insertion.
