@@ -119,6 +119,25 @@ carry one or two balance buffers more:
    u_input.u_decoder.u_tracker_gate                552 registers, 414.6 ps, 12 cells above, 4 of them balance buffers
    u_input.u_input_gate                            267 registers, 413.5 ps, 12 cells above, 3 of them balance buffers
 
-The two largest gated groups were brought later by the balance step, so neither sets the target; the
-anchor that does was not identified in this reading. A shallower gate tree (fewer of the tool's delay
-buffers above the gates) would lower every gated group at once, and is the next trial for insertion.
+The two largest gated groups were brought later by the balance step, so neither sets the target.
+
+A second reading, of the same stage on full-5's placed database up to the balance step (the tree
+builder's tree with the register tree's trunk delays removed, before repair), lists the anchors that the
+balance step aims at, latest first, with the cells above each gate:
+
+.. code-block:: text
+
+   u_regfile.stream_slice[0].u_lag.u_operand_gate  408.5 ps  107  delaybuf_10 delaybuf_9 clkbuf_leaf_22 clkbuf_2_3_0 delaybuf_35 delaybuf_34 clkbuf_1_1_0 delaybuf_73 delaybuf_72 delaybuf_71 ...
+   u_regfile.stream_slice[0].u_lag.u_product_gate  405.1 ps  219  delaybuf_1 clkbuf_leaf_31 clkbuf_2_3_0 delaybuf_35 delaybuf_34 clkbuf_1_1_0 delaybuf_73 ...
+   u_regfile.stream_slice[1].u_add_gate            397.2 ps  235  clkbuf_leaf_31 clkbuf_2_3_0 delaybuf_35 delaybuf_34 clkbuf_1_1_0 delaybuf_73 ...
+   u_covariance.g_set[6].u_set_gate                381.9 ps  144  delaybuf_26 delaybuf_27 clkbuf_leaf_33 clkbuf_2_2_0 clkbuf_1_1_0 delaybuf_73 ...
+   u_input.u_input_gate                            363.7 ps  267  clkbuf_leaf_3 delaybuf_62 delaybuf_64 delaybuf_63 clkbuf_2_0_0 clkbuf_1_0_0 clkbuf_0_core_clk ...
+
+The target is the stream 0 operand gate of the register file, and every anchor of the east half of the
+gate tree sits behind the tool's chain delaybuf_71 to 73 above ``clkbuf_1_1_0``, with two to four more
+delay buffers on the register file's branch. The small configuration gates of the input stage sit behind
+chains of up to ten (delaybuf_55 to 64), at 430 to 470 ps before the balance step moves them up. The tool
+inserted these chains to match the gate tree to the register tree. Taking out the chain above
+``clkbuf_1_1_0``, as the stage already does for the register tree's trunk, and letting the balance step
+add delay only where a branch is early, would lower the target by up to the chain's delay; that is the
+next trial for insertion.

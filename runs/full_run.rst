@@ -357,7 +357,8 @@ restart in the read cycle (full-4's worst setup path, -74.6 ps).
    setup ss: wns -23.6 ps, tns -3019.3 ps
    hold ff: wns -31.7 ps, tns -14321.4 ps
 
-- Global route started at 22:04 on the database above; it had not finished at this record. The hold
+- Global route started at 22:04 on the database above: no overflow, 34.47% of the tracks, 1,299,362
+  um (GRT-0018); its repair had not finished at this record. The hold
   repair of the tree stage found 11,835 endpoints, the worst on a scan input, where a chain joins flops
   of differently balanced branches; how many of them are scan inputs was not counted. After repair the five worst
   hold endpoints in the stage's report are all scan inputs (-31.7 to -29.9 ps).
