@@ -141,3 +141,52 @@ inserted these chains to match the gate tree to the register tree. Taking out th
 ``clkbuf_1_1_0``, as the stage already does for the register tree's trunk, and letting the balance step
 add delay only where a branch is early, would lower the target by up to the chain's delay; that is the
 next trial for insertion.
+
+ct-5: the gate tree's first-level delay chains removed
+------------------------------------------------------
+
+The same stage on full-5's placed database, with the ICGx1 gates, up to its first legalization, with one
+change in the balance step: the tree builder's delay buffers above the gate tree's first-level buffers
+(``clkbuf_1_*_core_clk``) are taken out before the groups are measured. The run used a procedure of its
+own in a copy of the scripts; the committed balance step (the commit of this record) does the same by
+calling the trunk's removal on each first-level buffer, and has not run yet.
+
+.. code-block:: text
+
+   gate tree delay buffers removed 3
+   balance pass 1: 569 branches, 262.0 to 472.1 ps, target 365.7 ps; 92 delay buffers passed, 0 buffers added
+   balance pass 2: 569 branches, 262.0 to 391.4 ps, target 391.4 ps; 0 delay buffers passed, 2658 buffers added
+   balance pass 3: 569 branches, 341.6 to 391.4 ps, target 391.4 ps; 0 delay buffers passed, 927 buffers added
+   ss: insertion 368.8 to 403.9 ps, mean 383.4 ps, skew 35.1 ps over 19195 clock pins; SRAMs 371.9 to 383.2 ps
+   ff: insertion 252.3 to 292.9 ps, mean 267.4 ps, skew 40.7 ps over 19195 clock pins; SRAMs 262.9 to 267.1 ps
+   setup ss wns -61.46994049464773
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, before repair unless marked
+     - ct-4 (SLVT gates)
+     - full-5 tree stage (ICGx1)
+     - ct-5 (ICGx1, chain removed)
+   * - balance target, last pass
+     - 420.2 ps
+     - 411.3 ps
+     - 391.4 ps
+   * - SS insertion
+     - 397.3 to 434.9 ps
+     - 386.3 to 423.4 ps (after repair)
+     - 368.8 to 403.9 ps
+   * - SS skew
+     - 37.7 ps
+     - 37.1 ps (after repair)
+     - 35.1 ps
+   * - setup at SS
+     - -62.7 ps
+     - -81.9 ps
+     - -61.5 ps
+
+The first pass's target fell by 42.8 ps, but moving the 92 late small groups up past their delay buffers
+loaded the gate tree's upper nets, and the second pass's target rose again to 391.4 ps, as in ct-2.
+The tree is about 20 ps earlier than full-5's and still over 350 ps at SS. Next: leave the small
+configuration gates behind their chains (they are late only because of them) or move them up in steps
+with the target read again after each, and take out the chains on the gate tree's second level too.
