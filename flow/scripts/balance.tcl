@@ -1,9 +1,10 @@
 # Clock branches balanced after the tree is built. The tree builder clocks the gated branches through a macro
 # tree of the clock gates with chains of delay buffers, and the register tree behind a delay chain of its own
 # that matches it; gated registers then lay between 295 and 382 ps at SS, free ones between 321 and 369 ps.
-# The register tree's delay chain and the chains above the gate tree's first-level branches come out. The target is the latest free leaf or large gated branch; later
-# branches move up past the macro tree's delay buffers, and earlier ones get buffers in front of them. Moving
-# every late branch up loaded the macro tree's upper nets and made the large gated branches 30 ps later.
+# The register tree's delay chain and the chains above the gate tree's first-level branches come out. The
+# target is the latest free leaf or large gated branch; later branches move up past the macro tree's delay
+# buffers, and earlier ones get buffers in front of them. Moving every late branch up loaded the macro tree's
+# upper nets and made the large gated branches 30 ps later.
 
 # mean SS latency of the registers under each clock gate, leaf buffer or SRAM buffer
 proc clock_groups {} {
