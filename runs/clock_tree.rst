@@ -148,8 +148,9 @@ ct-5: the gate tree's first-level delay chains removed
 The same stage on full-5's placed database, with the ICGx1 gates, up to its first legalization, with one
 change in the balance step: the tree builder's delay buffers above the gate tree's first-level buffers
 (``clkbuf_1_*_core_clk``) are taken out before the groups are measured. The run used a procedure of its
-own in a copy of the scripts; the committed balance step (the commit of this record) does the same by
-calling the trunk's removal on each first-level buffer, and has not run yet.
+own in a copy of the scripts; the committed balance step (7176065, comment reflowed in d3b5164) does the
+same by calling the trunk's removal on each first-level buffer, and a second run of the stage with the
+scripts of d3b5164 on the same database printed the same lines to the last digit.
 
 .. code-block:: text
 

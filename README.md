@@ -83,9 +83,11 @@ Open (each miss of the last whole run stands in `signoff/pending` with its figur
   the read cycle; full-5 has not yet timed it after routing. Placement of full-5 reads -21.5 ps on the
   SINR unit's form sums, whose unit lies partly in the southwest corner (picture above).
 - Clock insertion at SS: 378.0 ps against 350 ps (full-4). On full-5's placement the same tree scripts
-  give 386.3 to 423.4 ps at the tree stage, with a balance target about 40 ps later than on full-4's; the
-  cause is not found yet. SLVT clock gates swapped in ahead of the tree did not help (397.3 to 434.9 ps
-  before repair, runs/clock_tree.rst, ct-4) and were taken out.
+  give 386.3 to 423.4 ps at the tree stage: the balance target is the register file's operand gate,
+  behind a chain of the tree builder's delay buffers above the gate tree's east branch. Taking out those
+  chains (7176065, run ct-5 before repair) gives 368.8 to 403.9 ps, skew 35.1 ps, still over the limit.
+  SLVT clock gates swapped in ahead of the tree did not help (ct-4) and were taken out
+  (runs/clock_tree.rst).
 - Hold at the tree stage: -31.7 ps at FF after repair on full-5, worst on scan inputs, where a chain
   joins flops of differently balanced branches; global routing's repair follows.
 - Slew: 13 pins over 320 ps at SS and TT, 22 at FF (full-4). The flow now repairs slew 20% under the
