@@ -174,3 +174,15 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - 117,063 (synthesis), 143,600 (tree)
      - 26,774 (tree, design area as the stage reports it, macros included)
      - full_run.rst
+   * - ct-5
+     - 2026-12-22
+     - ed19b1d (full-5 placement)
+     - clock tree balanced with the gate tree's first-level delay chains removed (d3b5164); no repair
+     - -61.5 (before repair)
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - not counted
+     - n/a
+     - clock_tree.rst
