@@ -139,7 +139,7 @@ $(FLOW_BUILD)/stitch.odb: $(FLOW_BUILD)/stitch.sha
 	$(call flow_run,stitch,$(flow_env) $(flow_openroad) flow/scripts/stitch.tcl)
 
 $(FLOW_BUILD)/place.sha: flow-force $(FLOW_BUILD)/stitch.odb
-	$(call flow_hash,$(FLOW_BUILD)/stitch.odb flow/scripts/place.tcl flow/scripts/libraries.tcl flow/scripts/picture.py \
+	$(call flow_hash,$(FLOW_BUILD)/stitch.odb flow/scripts/place.tcl flow/scripts/legalize.tcl flow/scripts/libraries.tcl flow/scripts/picture.py \
 	  $(FLOW_SDC) constraints/func.sdc /opt/signoff/sdc.tcl,FLOW_SETUP_MARGIN=$(FLOW_SETUP_MARGIN))
 
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.sha

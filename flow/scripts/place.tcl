@@ -2,6 +2,7 @@ set platform $::env(FLOW_PLATFORM)
 set build $::env(FLOW_BUILD)
 read_db $build/stitch.odb
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/legalize.tcl
 set block [ord::get_db_block]
 
 source $platform/setRC.tcl
@@ -17,17 +18,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $::env(FLOW_SETUP_MARGIN)
 
-# Buffers that repair left inside the register file region join its group. The legalizer keeps cells of no
-# group out of a region, and from the band's middle the nearest row outside lies beyond its reach.
-set region_box [lindex [[$block findRegion regfile] getBoundaries] 0]
-set group [$block findGroup regfile]
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
-  lassign [$inst getLocation] x y
-  if {$x >= [$region_box xMin] && $x < [$region_box xMax] && $y >= [$region_box yMin] && $y < [$region_box yMax]} {
-    $group addInst $inst
-  }
-}
+# Buffers that repair left inside a placement region join its group (legalize.tcl).
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose
