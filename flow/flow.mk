@@ -151,7 +151,7 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.sha
 flow_timing_inputs = flow/scripts/libraries.tcl $(FLOW_SDC) constraints/func.sdc /opt/signoff/sdc.tcl
 
 $(FLOW_BUILD)/cts.sha: flow-force $(FLOW_BUILD)/place.odb
-	$(call flow_hash,$(FLOW_BUILD)/place.odb flow/scripts/cts.tcl flow/scripts/legalize.tcl flow/scripts/latency.tcl flow/scripts/balance.tcl \
+	$(call flow_hash,$(FLOW_BUILD)/place.odb flow/scripts/cts.tcl flow/scripts/legalize.tcl flow/scripts/latency.tcl flow/scripts/balance.tcl flow/scripts/leaves.tcl \
 	  $(flow_timing_inputs),FLOW_MACRO_HALO=$(FLOW_MACRO_HALO) FLOW_HOLD_MARGIN=$(FLOW_HOLD_MARGIN) FLOW_SETUP_MARGIN=$(FLOW_SETUP_MARGIN) \
 	  FLOW_THREADS=$(FLOW_THREADS))
 

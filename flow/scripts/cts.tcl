@@ -5,6 +5,7 @@ source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/legalize.tcl
 source [file dirname [info script]]/latency.tcl
 source [file dirname [info script]]/balance.tcl
+source [file dirname [info script]]/leaves.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -115,6 +116,10 @@ if {[llength $roots] != 1} {
 }
 set root [lindex $roots 0]
 
+# leaf nets too slow for the sign-off's clock slew limit at TT after routing (leaves.tcl)
+set split_lines [split_slow_leaves 50.0]
+estimate_parasitics -placement
+
 # The branches are measured on legal buffer positions, which moved some gated branches by 15 ps.
 legalize
 estimate_parasitics -placement
@@ -177,6 +182,7 @@ puts $report [format "register tree root %s at %.1f, %.1f um; core centre %.1f, 
 puts $report "trunk nets (double width and spacing): [lmap net $trunk {$net getName}]"
 puts $report "clock buffers and gates $clock_cells, repair cells $repair_cells"
 puts $report [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+puts $report [join $split_lines \n]
 puts $report [join $balance \n]
 
 write_latencies $report {ss ff}
