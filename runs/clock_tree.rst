@@ -325,3 +325,51 @@ Tried on the same readings, and not kept:
   not grow with them remain a way to the limit.
 - Not tried: stronger clock gates (ICGx2 to ICGx5 LVT at the gate, about 5 to 10 ps), and the balance
   target below the covariance sets with a planned skew.
+
+ct-8 to ct-10: clock leaf slew, gate strength and gate level
+------------------------------------------------------------
+
+Three tree-stage runs on full-6's placed database, each up to the balance step and its legalization (no
+repair), at one to three threads. Latencies are the tree stage's own (placement parasitics, mean of early
+and late arrival, SS with its derate), as in ct-7.
+
+ct-8 (c15412d) splits clock leaf nets whose slowest sink reads over 50 ps of slew at SS on placement
+parasitics (``flow/scripts/leaves.tcl``). full-6 failed the sign-off's clock slew limit at TT (63.0 ps
+against 60 ps) on registers of ``clknet_3_0__leaf_u_sinr.covariance_clock``. On the ct-7 tree that leaf
+was the only one over 50 ps:
+
+.. code-block:: text
+
+   leaf clknet_3_0__leaf_u_sinr.covariance_clock: 14 sinks, 52.6 ps at SS, split 7 and 7
+   leaf nets split: 1 over 50.0 ps
+
+Read again after the stage: the worst clock pin went from 56.2 ps (``u_sinr.covariance_scaled[26]``) to
+49.4 ps (``u_covariance.g_set[3].sums_value[91]``, a leaf that was not split); insertion stayed 323.5 to
+356.7 ps at SS, as ct-7.
+
+ct-9 (not kept) moved late clock gates one level up the tree: every gate whose registers came later than
+the latest free leaf (304.7 ps) had its clock pin joined to the net that fed its driver, kept where its
+own registers gained at least 5 ps, in two passes; the gates were ICGx2 in SLVT as in ct-10. Each moved
+gate gained, but the upper nets of the gate tree took the load and every other gate came later:
+
+.. code-block:: text
+
+   gate lift pass 1: latest free leaf 304.7 ps, 14 gates later, 14 moved up a level
+   gate lift pass 2: latest free leaf 304.7 ps, 90 gates later, 13 moved up a level
+   balance pass 1: 569 branches, 251.2 to 354.0 ps, target 354.0 ps; 1723 buffers added
+   ss: insertion 325.3 to 365.6 ps, mean 342.9 ps, skew 40.4 ps over 19195 clock pins
+
+ct-10 (2287961) swaps every clock gate from ICGx1 in LVT, which synthesis maps, to ICGx2 in SLVT ahead
+of the tree, with ct-8's leaf split:
+
+.. code-block:: text
+
+   balance pass 1: 569 branches, 248.1 to 334.6 ps, target 334.6 ps; 1451 buffers added
+   balance pass 2: 569 branches, 302.1 to 334.2 ps, target 334.2 ps; 553 buffers added
+   register tree delay buffers removed 4, other delay buffers removed 42, balance buffers 2004
+   ss: insertion 311.9 to 346.2 ps, mean 329.3 ps, skew 34.3 ps over 19195 clock pins; SRAMs 322.0 to 334.9 ps
+   ff: insertion 222.8 to 254.8 ps, mean 235.9 ps, skew 32.0 ps over 19195 clock pins; SRAMs 228.8 to 236.9 ps
+
+The latest register is 10.5 ps earlier than ct-7's and 3.8 ps under the 350 ps limit at the tree stage.
+full-6 read 12.7 ps more on its final database (own check) than its tree stage had, so the limit is not
+yet met with margin at sign-off by this change alone; run full-7c carries it through routing.

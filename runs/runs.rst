@@ -222,3 +222,39 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - not counted
      - n/a
      - clock_tree.rst
+   * - ct-8
+     - 2026-12-23
+     - ed19b1d (full-6 placement)
+     - tree stage to its balance step, ct-7 with the slow clock leaf split; SS insertion 323.5 to 356.7 ps, worst clock pin slew 49.4 ps at SS (placement parasitics)
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - not counted
+     - n/a
+     - clock_tree.rst
+   * - ct-9
+     - 2026-12-23
+     - ed19b1d (full-6 placement)
+     - tree stage to its balance step, late gates moved a level up (not kept); SS insertion 325.3 to 365.6 ps
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - not counted
+     - n/a
+     - clock_tree.rst
+   * - ct-10
+     - 2026-12-23
+     - ed19b1d (full-6 placement)
+     - tree stage to its balance step, clock gates ICGx2 in SLVT; SS insertion 311.9 to 346.2 ps, skew 34.3 ps
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - not counted
+     - n/a
+     - clock_tree.rst
