@@ -15,6 +15,10 @@ FLOW_HOLD_MARGIN ?= 10
 # the worst setup slack went from -23.6 ps after the tree to -72.6 ps on the first global route's parasitics.
 FLOW_SETUP_MARGIN ?= 40
 FLOW_ECO_PASSES ?= 3
+# Clock leaf nets whose slowest sink reads more than this slew at SS on the flow's extraction are split in each
+# ECO pass. On full-6's final database the flow's SS figure was 64.8 ps where the sign-off read 63.0 ps at TT,
+# against its 60 ps limit.
+FLOW_CLOCK_SLEW_LIMIT ?= 55
 # The global router keeps more of M2 and M3 back for pin access than the platform's 0.25. At 0.25 the routes
 # used 49% of M2 and 47% of M3 and none overflowed.
 FLOW_LAYER_ADJUSTMENT ?= M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25 M7 0.25
@@ -177,11 +181,13 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.sha
 
 $(FLOW_BUILD)/eco.sha: flow-force $(FLOW_BUILD)/route.odb
 	$(call flow_hash,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/scripts/eco.sh flow/scripts/eco.tcl \
-	  flow/scripts/spef.tcl flow/scripts/legalize.tcl $(flow_timing_inputs),FLOW_LAYER_ADJUSTMENT="$(FLOW_LAYER_ADJUSTMENT)" \
-	  FLOW_HOLD_MARGIN=$(FLOW_HOLD_MARGIN) FLOW_ECO_PASSES=$(FLOW_ECO_PASSES) FLOW_THREADS=$(FLOW_THREADS))
+	  flow/scripts/spef.tcl flow/scripts/legalize.tcl flow/scripts/leaves.tcl $(flow_timing_inputs), \
+	  FLOW_LAYER_ADJUSTMENT="$(FLOW_LAYER_ADJUSTMENT)" FLOW_HOLD_MARGIN=$(FLOW_HOLD_MARGIN) FLOW_ECO_PASSES=$(FLOW_ECO_PASSES) \
+	  FLOW_THREADS=$(FLOW_THREADS) FLOW_CLOCK_SLEW_LIMIT=$(FLOW_CLOCK_SLEW_LIMIT))
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.sha
-	$(call flow_run,eco,$(flow_env) FLOW_ECO_PASSES=$(FLOW_ECO_PASSES) FLOW_THREADS=$(FLOW_THREADS) flow/scripts/eco.sh)
+	$(call flow_run,eco,$(flow_env) FLOW_ECO_PASSES=$(FLOW_ECO_PASSES) FLOW_THREADS=$(FLOW_THREADS) \
+	  FLOW_CLOCK_SLEW_LIMIT=$(FLOW_CLOCK_SLEW_LIMIT) flow/scripts/eco.sh)
 	@cat $(FLOW_BUILD)/reports/eco.txt
 
 $(FLOW_BUILD)/final.sha: flow-force $(FLOW_BUILD)/eco.odb

@@ -372,4 +372,11 @@ of the tree, with ct-8's leaf split:
 
 The latest register is 10.5 ps earlier than ct-7's and 3.8 ps under the 350 ps limit at the tree stage.
 full-6 read 12.7 ps more on its final database (own check) than its tree stage had, so the limit is not
-yet met with margin at sign-off by this change alone; run full-7c carries it through routing.
+yet met with margin at sign-off by this change alone.
+
+On full-7's placement (lanes region, see runs/full_run.rst), the tree stage read 327.0 to 394.1 ps at SS
+without the swap (full-7a, c15412d) and 314.6 to 384.5 ps with it (full-7c, 2287961); setup after repair
++5.9 and +7.8 ps, hold at FF -47.5 and -51.0 ps. full-7c was stopped during its global route: the route and
+ECO stages take 22 and 26 GB, and two runs side by side would not fit in the machine's 47 GB. The swap was
+then taken out of the tree stage again, so that the flow on the main line is the one that built full-7a's
+database; it is the first change for the next run.

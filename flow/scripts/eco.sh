@@ -9,9 +9,9 @@ database=$build/route.odb
 parasitics=$build/route.spef
 summary=$build/reports/eco.txt
 
-# setup wns, hold wns and slew violations from a pass report's line
+# setup wns, hold wns, slew violations and clock pins over the clock slew limit from a pass report's line
 figures() {
-  sed -n "s/^$1: setup ss wns \(\S*\) ps, hold ff wns \(\S*\) ps, slew violations \(\S*\)$/\1 \2 \3/p" "$2"
+  sed -n "s/^$1: setup ss wns \(\S*\) ps, hold ff wns \(\S*\) ps, slew violations \(\S*\), clock slew over limit \(\S*\)$/\1 \2 \3 \4/p" "$2"
 }
 
 : > "$summary"
@@ -19,20 +19,21 @@ for pass in $(seq 1 "$passes"); do
   FLOW_ECO_PASS=$pass FLOW_ECO_DB=$database FLOW_ECO_SPEF=$parasitics \
     openroad -exit -no_init -threads "$FLOW_THREADS" flow/scripts/eco.tcl
   report=$build/reports/eco_pass$pass.txt
-  read -r setup_before hold_before slew_before < <(figures before "$report")
-  read -r setup_after hold_after slew_after < <(figures after "$report")
-  if [[ -z "${setup_after:-}" || -z "${setup_before:-}" ]]; then
+  read -r setup_before hold_before slew_before clock_before < <(figures before "$report")
+  read -r setup_after hold_after slew_after clock_after < <(figures after "$report")
+  if [[ -z "${clock_after:-}" || -z "${clock_before:-}" ]]; then
     echo "pass $pass: no figures in $report" >&2
     exit 1
   fi
   violations=$(sed -n 's/^router violations \(\S*\)$/\1/p' "$report")
   head -n 8 "$report" >> "$summary"
 
-  # a pass is kept when it gains setup or clears slew without losing either, and without a router
-  # violation or a new hold miss
+  # a pass is kept when it gains setup or clears slew or clock slew without losing any, and without a
+  # router violation or a new hold miss
   keep=$(awk -v sb="$setup_before" -v sa="$setup_after" -v lb="$slew_before" -v la="$slew_after" \
-    -v hb="$hold_before" -v ha="$hold_after" -v drv="$violations" \
-    'BEGIN { gain = (sa > sb + 1.0 || la < lb); loss = (sa < sb - 1.0 || la > lb || (ha < 0 && ha < hb) || drv > 0);
+    -v cb="$clock_before" -v ca="$clock_after" -v hb="$hold_before" -v ha="$hold_after" -v drv="$violations" \
+    'BEGIN { gain = (sa > sb + 1.0 || la < lb || ca < cb);
+             loss = (sa < sb - 1.0 || la > lb || ca > cb || (ha < 0 && ha < hb) || drv > 0);
              print (gain && !loss) ? 1 : 0 }')
   if [[ "$keep" != 1 ]]; then
     echo "pass $pass dropped: it gained nothing or lost ground" >> "$summary"

@@ -5,6 +5,7 @@ read_db $::env(FLOW_ECO_DB)
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/legalize.tcl
 source [file dirname [info script]]/spef.tcl
+source [file dirname [info script]]/leaves.tcl
 set block [ord::get_db_block]
 
 source $platform/setRC.tcl
@@ -25,11 +26,28 @@ set setup_before [worst_slack -corner ss -max]
 set hold_before [worst_slack -corner ff -min]
 set slew_before [sta::max_slew_violation_count]
 
+# register clock pins over the clock slew limit of FLOW_CLOCK_SLEW_LIMIT, at SS on the extraction read
+proc clock_slew_count {} {
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::env(FLOW_CLOCK_SLEW_LIMIT)} {
+      incr count
+    }
+  }
+  return $count
+}
+set clock_slew_before [clock_slew_count]
+
 # repair, keeping the routed cells where they are
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# Clock leaves over the limit are split first (leaves.tcl); the copy and the moved buffer are legalized and
+# routed with the other changes.
+set split_lines [split_slow_leaves $::env(FLOW_CLOCK_SLEW_LIMIT)]
+puts [join $split_lines \n]
 
 # Slew limits first. Without this step the final extraction found 145 inputs over the 320 ps limit, 136 of them
 # in the register file.
@@ -46,7 +64,7 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -108,10 +126,10 @@ read_extracted_spef $build/eco_pass$pass.spef
 # report
 set report [open $build/reports/eco_pass$pass.txt w]
 puts $report "pass $pass on [file tail $::env(FLOW_ECO_DB)]"
-puts $report [format "before: setup ss wns %.1f ps, hold ff wns %.1f ps, slew violations %d" \
-  $setup_before $hold_before $slew_before]
-puts $report [format "after: setup ss wns %.1f ps, hold ff wns %.1f ps, slew violations %d" \
-  [worst_slack -corner ss -max] [worst_slack -corner ff -min] [sta::max_slew_violation_count]]
+puts $report [format "before: setup ss wns %.1f ps, hold ff wns %.1f ps, slew violations %d, clock slew over limit %d" \
+  $setup_before $hold_before $slew_before $clock_slew_before]
+puts $report [format "after: setup ss wns %.1f ps, hold ff wns %.1f ps, slew violations %d, clock slew over limit %d" \
+  [worst_slack -corner ss -max] [worst_slack -corner ff -min] [sta::max_slew_violation_count] [clock_slew_count]]
 puts $report [format "setup ss tns %.1f ps" [total_negative_slack -corner ss -max]]
 puts $report "changed cells [llength $changed], rerouted nets [dict size $rerouted]"
 set cells 0
@@ -126,6 +144,7 @@ foreach inst [$block getInsts] {
 }
 puts $report [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 puts $report "router violations $violations"
+puts $report [join $split_lines \n]
 puts $report "antenna violations $antennas"
 close $report
 utl::teeFileAppendBegin $build/reports/eco_pass$pass.txt
