@@ -15,6 +15,32 @@ figures() {
 }
 
 : > "$summary"
+
+# Pass 0 splits the clock leaves over FLOW_CLOCK_SLEW_LIMIT and nothing else. It is kept when it leaves fewer
+# clock pins over the limit and no router violation.
+FLOW_ECO_PASS=0 FLOW_ECO_DB=$database FLOW_ECO_SPEF=$parasitics \
+  openroad -exit -no_init -threads "$FLOW_THREADS" flow/scripts/eco.tcl
+report=$build/reports/eco_pass0.txt
+if grep -q "^nothing to split$" "$report"; then
+  echo "pass 0: no clock leaf over the limit" >> "$summary"
+else
+  read -r setup_before hold_before slew_before clock_before < <(figures before "$report")
+  read -r setup_after hold_after slew_after clock_after < <(figures after "$report")
+  violations=$(sed -n 's/^router violations \(\S*\)$/\1/p' "$report")
+  if [[ -z "${clock_after:-}" || -z "${clock_before:-}" || -z "${violations:-}" ]]; then
+    echo "pass 0: no figures in $report" >&2
+    exit 1
+  fi
+  head -n 8 "$report" >> "$summary"
+  if (( clock_after < clock_before && violations == 0 )); then
+    echo "pass 0 kept" >> "$summary"
+    database=$build/eco_pass0.odb
+    parasitics=$build/eco_pass0.spef
+  else
+    echo "pass 0 dropped: clock slew not reduced or router violations left" >> "$summary"
+  fi
+fi
+
 for pass in $(seq 1 "$passes"); do
   FLOW_ECO_PASS=$pass FLOW_ECO_DB=$database FLOW_ECO_SPEF=$parasitics \
     openroad -exit -no_init -threads "$FLOW_THREADS" flow/scripts/eco.tcl

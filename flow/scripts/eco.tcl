@@ -44,21 +44,35 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Clock leaves over the limit are split first (leaves.tcl); the copy and the moved buffer are legalized and
-# routed with the other changes.
-set split_lines [split_slow_leaves $::env(FLOW_CLOCK_SLEW_LIMIT)]
-puts [join $split_lines \n]
-
-# Slew limits first. Without this step the final extraction found 145 inputs over the 320 ps limit, 136 of them
-# in the register file.
-global_route -start_incremental
-repair_design -slew_margin 20
-# Setup repair sizes and swaps thresholds only, failing paths to SLVT first, and repairs to 10 ps over the
-# period so that the sign-off extraction does not flip a path closed here. Its rebuffering reads trees from
-# global routes, which after detailed routing can miss a pin and stop the stage (RSZ-0074).
-repair_timing -setup -repair_tns 100 -setup_margin 10 -sequence "vt_swap,sizeup,swap" -skip_buffer_removal -skip_buffering \
-  -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -skip_buffer_removal
+# Pass 0 splits the clock leaves over the limit (leaves.tcl) and does nothing else, so that the passes after it
+# repair on an extraction that has the new clock nets. Split within a repair pass, the new nets had no
+# parasitics while hold was repaired, and full-6's route database came out of its first pass at -1.7 ps of hold.
+# A pass 0 with nothing to split writes its report and stops.
+set split_lines {}
+if {$pass == 0} {
+  set split_lines [split_slow_leaves $::env(FLOW_CLOCK_SLEW_LIMIT)]
+  puts [join $split_lines \n]
+  if {[llength $split_lines] == 1} {
+    set report [open $build/reports/eco_pass$pass.txt w]
+    puts $report "pass $pass on [file tail $::env(FLOW_ECO_DB)]"
+    puts $report [join $split_lines \n]
+    puts $report "nothing to split"
+    close $report
+    exit
+  }
+  global_route -start_incremental
+} else {
+  # Slew limits first. Without this step the final extraction found 145 inputs over the 320 ps limit, 136 of
+  # them in the register file.
+  global_route -start_incremental
+  repair_design -slew_margin 20
+  # Setup repair sizes and swaps thresholds only, failing paths to SLVT first, and repairs to 10 ps over the
+  # period so that the sign-off extraction does not flip a path closed here. Its rebuffering reads trees from
+  # global routes, which after detailed routing can miss a pin and stop the stage (RSZ-0074).
+  repair_timing -setup -repair_tns 100 -setup_margin 10 -sequence "vt_swap,sizeup,swap" -skip_buffer_removal \
+    -skip_buffering -skip_gate_cloning
+  repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -skip_buffer_removal
+}
 
 set changed {}
 set locked {}
@@ -144,7 +158,9 @@ foreach inst [$block getInsts] {
 }
 puts $report [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 puts $report "router violations $violations"
-puts $report [join $split_lines \n]
+if {[llength $split_lines] > 0} {
+  puts $report [join $split_lines \n]
+}
 puts $report "antenna violations $antennas"
 close $report
 utl::teeFileAppendBegin $build/reports/eco_pass$pass.txt
