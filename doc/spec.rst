@@ -328,9 +328,7 @@ Data flows west to east. The input stage sits at the west edge beside the RE pin
 end. The four lanes follow, with the capture banks flush with the north edge (lanes 0 and 1, R0)
 and the south edge (lanes 2 and 3, mirrored in x), so that each bank's pins on its west side face
 its lane. The register file is a placement region in the middle band, adjoining the lanes on its
-west and the SINR unit on its east. The lanes have a region of their own against the register file's
-west edge, between the capture banks' halos (x 110.05 to 127.71 um), because placement without it spread
-them west into the input column, 10.2 um short of the register file (run full-6). The SINR unit, history, sorter, report and output sit in the
+west and the SINR unit on its east. The SINR unit, history, sorter, report and output sit in the
 east band; the two history banks are flush with the north and south edges and offset in x, because
 each is 84 um tall. Report pins are on the east edge; clock, reset and test pins on the south edge,
 with ``core_clk`` at the southwest corner. Every macro has a halo, and facing pin edges have channels

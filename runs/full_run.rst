@@ -543,3 +543,66 @@ region against 5 um; scan-shift passed, 16 chains of 1,199 to 1,200 flops. ``mak
 LEF and both models read back, 11 of 12 timing figures within tolerance, clock to
 ``m_axis_rpt_tdata[0]`` at FF 5.0 ps early against 3.3 ps. ``make check-floorplan CHECK_DB=final.odb``:
 all passed.
+
+full-7: a lanes region, the ct-7 tree and the 5.4 um M5 grid
+============================================================
+
+``make gds`` in a clone of 5c70efd (RTL of ed19b1d, ``ENTRIES = 24``, eight threads), which took c15412d
+(clock leaf split at the tree stage) before its tree stage and c713aad (clock leaf split inside the ECO
+pass) before its ECO stage. Against full-6 it adds an inclusive placement region for the four lanes
+against the register file's west edge (x 110.05 to 127.71 um, between the capture SRAMs' halos), the ct-7
+tree stage (bd85ca5) and the core grid's M5 at 5.4 um (b3174f4). Two runs went beside it: full-7b, the
+same flow without the lanes region, was stopped at its tree stage once full-7a's placement had passed the
+region check; full-7c, full-7a's placement with ICGx2 SLVT clock gates at the tree stage (ct-10), was
+stopped during global routing because the route and ECO stages (22 and 26 GB) of two runs would not fit in
+the machine's 47 GB.
+
+The make process was restarted after global routing so that it read the flow.mk of c713aad. Its tree
+stage's hash file then listed ``leaves.tcl``, which the running make had not listed; the content of every
+input was unchanged, so the tree stage's database was kept (its date refreshed) and not built again.
+
+Stages
+------
+
+- Synthesis (248 s): 117,063 cells, as full-6.
+- Placement (451 s): setup at SS +4.1 ps, hold at FF with ideal clocks -12.4 ps; 128,795 cells, 11,822
+  of them repair cells (full-6 8,855). The register file region check on the placed database passed: the
+  lanes' cells lie at 110.05 to 127.66 um, 0.06 um from the region (full-6 10.21 um).
+- Clock tree (2,070 s): 31 leaf nets over 50 ps of slew were split, up to 167.7 ps before the split.
+  SS insertion 327.0 to 394.1 ps, skew 67.1 ps (the same tree stage on full-6's placement: 323.5 to
+  356.7 ps, 33.2 ps); setup at SS +5.9 ps, hold at FF -47.5 ps.
+- Global route (5,254 s): no overflow, 38.92% of the tracks (full-6 34.45%); hold repair began at
+  -117.7 ps at FF against its 10 ps margin; after the stage 152,173 cells, setup at SS -11.2 ps, hold at
+  FF +9.3 ps.
+- Detailed route (2,822 s): 0 violations.
+- ECO (1,780 s): pass 1 read the route stage's extraction at setup -21.1 ps, hold -3.5 ps, 15 slew
+  violations and 4 register clock pins over 55 ps at SS. It split 6 clock leaves, cleared the slew
+  violations and the clock pins, but ended at setup -24.5 ps and hold -9.7 ps, so it was dropped and the
+  route database went on.
+- Final (259 s) and GDS (26 s):
+
+.. code-block:: text
+
+   cells 152173, SLVT 8633 (5.7%)
+   ss: insertion 309.0 to 457.5 ps, mean 330.3 ps, skew 148.5 ps over 19195 clock pins; SRAMs 319.2 to 328.3 ps
+   ff: insertion 219.1 to 351.6 ps, mean 235.0 ps, skew 132.5 ps over 19195 clock pins; SRAMs 227.3 to 234.0 ps
+   setup ss: wns -21.1 ps, tns -793.0 ps
+   hold ff: wns -3.5 ps, tns -7.0 ps
+
+Diagnosis
+---------
+
+The lanes region took the space east of the lanes column in which full-6 had placed the covariance sets
+(``u_covariance``). The placer then spread them along the south edge from x 0 to about 110 um and round
+the southern capture SRAMs (unit picture of full-7a's placement), so that the registers of one covariance
+set lie up to 150 um apart. Their gated trees had leaf nets of 4 to 12 sinks across 100 to 156 um; the
+tree stage's split halved them but could not shorten them, and after routing the latest covariance
+registers came at 457.5 ps at SS against 309.0 ps for the earliest clock pin. The setup misses and the
+hold buffers of global routing follow that skew. The run is worse than full-6 on setup, hold and clock
+insertion, so full-6 stays the best routed database; nothing of full-7a went to the sign-off.
+
+The lanes region is taken out of the floorplan again. A region that brings the lanes to the register
+file has to leave the covariance sets a place of their own beside it (a region for them too, or the lanes
+region narrower and taller). The clock leaf split of the ECO now runs as a pass 0 of its own (21a7890,
+tried on full-6's route database), because a split inside a repair pass times the new clock nets without
+parasitics and, here as on full-6's database, leaves that pass to be dropped.

@@ -258,3 +258,39 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - not counted
      - n/a
      - clock_tree.rst
+   * - full-7a
+     - 2026-12-23
+     - ed19b1d
+     - GDS (lanes region, ct-7 tree, M5 at 5.4 um); not signed off, worse than full-6
+     - -21.1 (final)
+     - -793.0 (final)
+     - -3.5 (final)
+     - none, 38.92%
+     - router 0
+     - 152,173
+     - not counted
+     - full_run.rst
+   * - full-7b
+     - 2026-12-23
+     - ed19b1d
+     - stopped at the tree stage (full-7a's flow without the lanes region)
+     - +4.5 (placement)
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - not counted
+     - n/a
+     - full_run.rst
+   * - full-7c
+     - 2026-12-23
+     - ed19b1d (full-7a placement)
+     - stopped during global route (ICGx2 SLVT gates); tree stage SS 314.6 to 384.5 ps
+     - +7.8 (tree)
+     - not read
+     - -51.0 (tree)
+     - n/a
+     - n/a
+     - not counted
+     - n/a
+     - full_run.rst, clock_tree.rst

@@ -119,36 +119,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The lanes get a region of their own against the register file's west edge, between the capture memories'
-# halos, so that the register file adjoins them as the floorplan draws it. Without it the placer spread them
-# west into the input column (full-6: 39.6 to 117.5 um in x, 10.2 um short of the register file). The lanes
-# took 756 um2 after placement repair in full-6, 54% of the region. Its edges lie on rows and sites.
-set site_width 0.054
-set south_top 0
-set north_bottom $core_top
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || ![string match u_capture.* [$inst getName]]} continue
-  set box [$inst getBBox]
-  if {[$box yMin] < ($core_bottom + $core_top) / 2 * $dbu} {
-    set south_top [expr {max($south_top, double([$box yMax]) / $dbu)}]
-  } else {
-    set north_bottom [expr {min($north_bottom, double([$box yMin]) / $dbu)}]
-  }
-}
-set lanes_left [expr {$core_left + ceil((110.0 - $core_left) / $site_width) * $site_width}]
-set lanes_bottom [expr {$core_bottom + ceil(($south_top + $::env(FLOW_MACRO_HALO) - $core_bottom) / $row_height) * $row_height}]
-set lanes_top [expr {$core_bottom + floor(($north_bottom - $::env(FLOW_MACRO_HALO) - $core_bottom) / $row_height) * $row_height}]
-set region [odb::dbRegion_create $block lanes]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($lanes_left * $dbu)}] [expr {round($lanes_bottom * $dbu)}] \
-  [expr {round($column_left(regfile) * $dbu)}] [expr {round($lanes_top * $dbu)}]
-set group [odb::dbGroup_create $region lanes]
-foreach inst [$block getInsts] {
-  if {[string match u_lane_* [$inst getName]]} {
-    $group addInst $inst
-  }
-}
-
 # pins on track: M4 on the west and east edges, M5 on the south edge, spread from the span's south or west end
 proc place_edge_pins {names edge from to} {
   set count [llength $names]

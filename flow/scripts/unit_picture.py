@@ -108,7 +108,7 @@ for name, box in macros:
 entries = [(name, unit_layers[name]) for name, _ in units]
 entries.append(("other: flow buffers, clock tree", other_layer))
 entries.append(("SRAM: C capture, H history", macro_layer))
-entries.append(("regions: register file, lanes", regions_layer))
+entries.append(("register-file region", regions_layer))
 legend_x = die.right + 8.0
 step = 7.5
 size = 4.5

@@ -14,6 +14,13 @@ the project's own checks also fail: clock insertion at SS (420.3 ps against 350 
 region's distance to the lanes (10.21 um against 5 um), and one figure of the hand-off model check
 (5.0 ps against 3.3 ps at FF). Each miss has a row in `signoff/pending`. Release 1.0 is not made.
 
+Run full-7 (lanes region, ct-7 tree, M5 at 5.4 um; runs/full_run.rst) reached GDS but came out worse
+than full-6: setup -21.1 ps and hold -3.5 ps on its final database, clock skew 148.5 ps at SS. Its
+lanes region met the register-file region check at placement (0.06 um) but pushed the covariance sets
+apart along the south edge. full-6 stays the best routed database, and every figure below is still
+full-6's. The lanes region is out of the floorplan again; the tree stage's and the ECO's clock leaf
+splits (commits c15412d and 21a7890) are in the flow and have not yet gone through a whole run.
+
 ![Final database of full-6 (RTL of ed19b1d), each unit's cells in their own colour by flow/scripts/unit_picture.py: input stage west, lanes and combiner around the capture SRAMs C0 to C3, register-file region dotted in the middle, history SRAMs H0 and H1 with the SINR unit, sorter, report and output east; part of the SINR unit lies in the southwest corner, and grey marks the flow's buffers and the clock tree](doc/layout.png)
 
 ## Targets and results
@@ -88,15 +95,21 @@ Open (each stands in `signoff/pending` with its figure):
   VDD and 35% on VSS (default activity, so only the ratio counts); no run has routed or signed off
   that grid yet.
 - Clock slew at TT: 63.0 ps against 60 ps on 8 clock pins, worst `u_sinr.covariance_scaled[26]`. Its
-  leaf buffer drives 14 sinks spread over 39 um from the east end of the group.
+  leaf buffer drives 14 sinks spread over 39 um from the east end of the group. The tree stage now splits
+  leaves over 50 ps at SS, and an ECO pass 0 splits those over 55 ps on the routed extraction; on
+  full-6's route database that pass took the clock pins over 55 ps at SS from 21 to 0 with no router
+  violation, and left hold at -9.0 ps for the repair passes (not yet through a whole run).
 - Clock insertion at SS: 420.3 ps against 350 ps on full-6's final database (skew 63.7 ps passes; FF
   and TT pass). The latest sinks sit three to four buffer levels below ICGx1 clock gates, which a gate
   tree clustered across half the core reaches. On full-6's placement, clustering the gates by twelve
   within 60 um and balancing on legalized positions brings the tree stage to 323.5 to 356.7 ps (run
-  ct-7 in runs/clock_tree.rst), still 6.7 ps over. The tree stage now does so (bd85ca5), but no run
-  has routed that tree yet.
+  ct-7 in runs/clock_tree.rst), still 6.7 ps over. The tree stage now does so (bd85ca5). ICGx2 SLVT clock
+  gates in place of the ICGx1 LVT ones that synthesis maps brought the same tree stage to 311.9 to 346.2
+  ps (ct-10), not yet in the flow; moving late gates a level up made it worse (ct-9, 365.6 ps).
 - Register-file region beside the lanes (second deliverable): the lanes' cells end 10.21 um from the
-  region against 5 um. Placement put the lanes without a guide toward the band.
+  region against 5 um. Placement put the lanes without a guide toward the band. A lanes region against
+  the band (full-7) met the check at 0.06 um but displaced the covariance sets and broke the clock tree;
+  a guide for the lanes needs a place of its own for the covariance sets.
 - Hand-off model: clock to `m_axis_rpt_tdata[0]` at FF reads 5.0 ps early against the 3.3 ps that the
   check allows. The model adds output load as if it sat on the driver, which lies on a long extracted
   wire from its pin.
