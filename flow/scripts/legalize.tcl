@@ -1,4 +1,4 @@
-# Cells that the tree builder or repair left inside a placement region (the register file's, the lanes') join
+# Cells that the tree builder or repair left inside a placement region (the register file's) join
 # its group before they are legalized. The legalizer keeps cells of no group out of a region, and from the
 # register file band's middle the nearest row outside lies beyond its reach.
 proc join_regions {} {
