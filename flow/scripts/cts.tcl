@@ -27,6 +27,18 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# Clock gates in SLVT at twice the drive. Synthesis maps them to ICGx1 in LVT; on the ct-7 tree each gated group
+# came 80 to 117 ps after its gate's clock pin. The wider cells are legalized with the tree.
+set gate_master [$db findMaster ICGx2_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+utl::info FLW 48 "$gates clock gates now [$gate_master getName]"
+
 # tree of SLVT buffers; the trunk gets its own rule after repair
 # Clock gates are clustered by 12 within 60 um. The tool's own choice on this die, groups of 4 within 168 um,
 # gave leaf nets across half the core, and each leaf buffer of the gate tree took 90 to 100 ps at SS.

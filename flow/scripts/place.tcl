@@ -13,6 +13,30 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Output port buffers beside their pins. Global placement left them up to 40 um inside the core, on the
+# logic's side (full-6: m_axis_rpt_tdata[0] 33.3 um), so that the wire to the pin hung on the buffer; the
+# hand-off timing model then tabled the external load as if it sat on the buffer's output and read the
+# clock to that port 5.0 ps early at FF. At the pin, repair sees the long wire on the buffer's input side.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set pin [$bterm getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  incr moved
+}
+utl::info FLW 49 "$moved output port buffers placed at their pins"
+
 # repair at both corners, setup to a margin over the period for the routes' parasitics (FLOW_SETUP_MARGIN)
 estimate_parasitics -placement
 repair_design
