@@ -107,13 +107,10 @@ foreach inst [$block getInsts] {
 # halos: rows are cut around the macros
 cut_rows -halo_width_x $::env(FLOW_MACRO_HALO) -halo_width_y $::env(FLOW_MACRO_HALO)
 
-# Register file region between the lanes and the SINR unit. Its west edge is the capture memories' east
-# edge, where the lanes' column ends in placement: from the column line at 127.71 um, full-6's lanes ended
-# 10.21 um short of the region (at 117.50 um), against the 5 um of the register-file region check.
-set region_left [expr {[[[$block findInst u_capture.u_ram_1.u_macro] getBBox] xMax] / double($dbu)}]
+# register file region between the lanes and the SINR unit
 set region [odb::dbRegion_create $block regfile]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+odb::dbBox_create $region [expr {round($column_left(regfile) * $dbu)}] [expr {round($core_bottom * $dbu)}] \
   [expr {round($column_right(regfile) * $dbu)}] [expr {round($core_top * $dbu)}]
 set group [odb::dbGroup_create $region regfile]
 foreach inst [$block getInsts] {
