@@ -606,3 +606,33 @@ file has to leave the covariance sets a place of their own beside it (a region f
 region narrower and taller). The clock leaf split of the ECO now runs as a pass 0 of its own (21a7890,
 tried on full-6's route database), because a split inside a repair pass times the new clock nets without
 parasitics and, here as on full-6's database, leaves that pass to be dropped.
+
+full-8: ICGx2 SLVT clock gates, ECO pass 0 and output port buffers at their pins
+================================================================================
+
+Two changes over the flow of full-7a's records went into this run: the clock gates become ICGx2 in SLVT
+ahead of the tree (ct-10), and the output port buffers move to their pins ahead of repair at placement
+(6556cc0). Without a lanes region, the floorplan, power grid, global placement and scan stitching are
+those of full-7b, and full-6's, content for content; the make reused them by their hashes. The ECO's
+pass 0 (21a7890) splits the clock leaves over 55 ps at SS on the routed extraction.
+
+full-8a: the register file region from the capture memories' east edge
+-----------------------------------------------------------------------
+
+A first attempt (clone of 3d13250) also began the register file region at the capture memories' east
+edge (119.75 um) instead of the column line (127.71 um), so that the lanes, which full-6 placed up to
+117.50 um, would end within the register-file region check's 5 um. Global placement then came out
+different throughout: input-stage cells of the report's hold-off logic at x 186.7 um (full-6: 46.1 um), a
+lane cell at the east edge (250.7 um), and after repair at placement the worst path ran from
+``u_report.walk_entry[3]`` in the east through the input stage in the west and back (119 ps on one
+OR2x6 at the end of a 30 fF wire):
+
+.. code-block:: text
+
+   setup ss: wns -85.8 ps, tns -4251.2 ps
+   hold ff (ideal clocks): wns -14.3 ps, tns -805.3 ps
+   cells 127469, SLVT 2117 (1.7%)
+
+The run was stopped at its tree stage and the region put back at the column line (bd40959). It is the
+second attempt at the register-file region check after full-7's lanes region; both moved the global
+placement of units other than the lanes.

@@ -294,3 +294,15 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - not counted
      - n/a
      - full_run.rst, clock_tree.rst
+   * - full-8a
+     - 2026-12-23
+     - ed19b1d
+     - stopped at the tree stage (register file region from 119.75 um); placement -85.8 ps
+     - -85.8 (placement)
+     - -4,251.2 (placement)
+     - -14.3 (placement, ideal clocks)
+     - n/a
+     - n/a
+     - 127,469
+     - not counted
+     - full_run.rst
