@@ -607,6 +607,23 @@ region narrower and taller). The clock leaf split of the ECO now runs as a pass 
 tried on full-6's route database), because a split inside a repair pass times the new clock nets without
 parasitics and, here as on full-6's database, leaves that pass to be dropped.
 
+Supply drop and clock checks of the sign-off on full-7a
+-------------------------------------------------------
+
+``signoff run signoff/sharpbill_bre.toml --only ir,clocks`` on full-7a's final database (signoff 1.6d,
+four jobs), the first routed database with the core grid's M5 at 5.4 um:
+
+.. code-block:: text
+
+   ir: VDD worst static drop 9.97 mV, 1.42 %; VSS 12.4 mV, 1.77 % (full-6: 3.90 % and 3.24 %, limit 3 %)
+   fail pending/drop/*: nothing fails under the pending row sharpbill_bre:ir:drop/*: remove the row
+   clocks: fail slew/func/TT and slew/shift/TT: 87.965 ps (at most 60),
+     u_covariance.g_set[0].sums_value[40]$_DFF_P_/CLK; 3 of 19189 pins over
+
+The finer M5 grid closes the supply drop with half the limit to spare on a database with 152,173 cells.
+The clock slew miss is that of the covariance sets' long leaves (diagnosis above); full-7a's ECO pass
+that split them was dropped.
+
 full-8: ICGx2 SLVT clock gates, ECO pass 0 and output port buffers at their pins
 ================================================================================
 
