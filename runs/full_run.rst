@@ -653,3 +653,20 @@ OR2x6 at the end of a 30 fF wire):
 The run was stopped at its tree stage and the region put back at the column line (bd40959). It is the
 second attempt at the register-file region check after full-7's lanes region; both moved the global
 placement of units other than the lanes.
+
+full-8b: the run
+----------------
+
+``make gds`` in a clone of bd40959 (RTL of ed19b1d, ``ENTRIES = 24``, eight threads). Synthesis was taken
+from full-7b by its hash, and floorplan to scan stitching too, so placement began from full-6's stitched
+database.
+
+- Placement (419 s): setup at SS +4.5 ps, hold at FF with ideal clocks -10.2 ps, as full-6; 85 output
+  port buffers moved to their pins ahead of repair; 125,828 cells.
+- Clock tree (2,155 s): 4,276 clock buffers and gates (full-6 5,752); one leaf split over 50 ps.
+  SS insertion 311.9 to 346.2 ps, skew 34.3 ps, SRAMs 322.0 to 334.9 ps (full-6 370.9 to 407.6 ps);
+  FF 222.8 to 254.8 ps, skew 32.0 ps; setup at SS +9.7 ps, hold at FF -41.7 ps before global routing's
+  hold repair.
+- Global route (4,268 s): no overflow, 34.70% of the tracks (full-6 34.45%); hold repair from -46.9 ps
+  at FF over 4,259 endpoints; after the stage 147,272 cells (full-6 150,834), setup at SS +8.6 ps
+  (full-6 +1.6 ps), hold at FF +7.4 ps.
