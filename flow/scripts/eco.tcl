@@ -118,9 +118,38 @@ global_route -end_incremental -congestion_report_file $build/reports/eco_pass${p
 
 # The passes are bounded as in the route stage. After 496 changed cells, three passes left 2,766, 247 and
 # 135 markers, in 16, 15 and 1 minutes.
+# The router can stop with DRT-1231 on a pin without an access point, on a net that the pass did not touch
+# (full-8b pass 1: the SE pins of two scan flops beside new hold buffers). Those nets lose their wires too
+# and the router runs again, at most twice.
 set violations 0
 if {[dict size $rerouted] > 0} {
-  detailed_route -output_drc $build/reports/eco_pass${pass}_drc.rpt -droute_end_iter 10 -verbose 1
+  set attempt 0
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/reports/eco_pass${pass}_drc.rpt -droute_end_iter 10 -verbose 1} message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
+    if {[llength $pins] == 0 || [incr attempt] > 2} {
+      error $message
+    }
+    global_route -start_incremental
+    foreach {line pin} $pins {
+      set pin [string map {\\ {}} $pin]
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 on $pin, whose cell is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set rerouted [$net getName] 1
+      puts "router stopped on $pin without an access point: [$net getName] routed again"
+    }
+    global_route -end_incremental -congestion_report_file $build/reports/eco_pass${pass}_congestion_retry$attempt.rpt
+  }
   set violations [drt::detailed_route_num_drvs]
 }
 set antennas [check_antennas -report_file $build/reports/eco_pass${pass}_antennas.txt]
