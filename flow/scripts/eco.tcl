@@ -135,9 +135,12 @@ if {[dict size $rerouted] > 0} {
     }
     global_route -start_incremental
     foreach {line pin} $pins {
-      set pin [string map {\\ {}} $pin]
+      # the message names the cell as the database does, brackets escaped where the name holds them so
       set slash [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+      }
       if {$inst eq "NULL"} {
         error "DRT-1231 on $pin, whose cell is not in the database"
       }
