@@ -670,3 +670,13 @@ database.
 - Global route (4,268 s): no overflow, 34.70% of the tracks (full-6 34.45%); hold repair from -46.9 ps
   at FF over 4,259 endpoints; after the stage 147,272 cells (full-6 150,834), setup at SS +8.6 ps
   (full-6 +1.6 ps), hold at FF +7.4 ps.
+- Detailed route (2,753 s): 0 violations, 0 antenna violations.
+- ECO: pass 0 found no clock leaf over 55 ps at SS on the route stage's extraction. Pass 1 read setup
+  at SS -5.3 ps over 87 endpoints and 1,856 hold endpoints under the 10 ps margin (worst -7.3 ps against
+  it); it cleared 34 slew violations with 48 buffers, swapped 47 cells to SLVT and sized 4 (setup
+  +9.8 ps on its estimate), and added 1,421 hold buffers. Its detailed route then stopped twice in the
+  0th iteration with ``[ERROR DRT-1231] Pin ...sequence_value\[9\]$_DFFE_PP_/SE does not have access
+  point`` (and one register-file flop's SE pin), on scan-enable nets that the pass had not touched. The
+  ECO now destroys the wires of the nets on such pins and routes again, at most twice (872139f, with
+  the escaped cell name of 95a2b79); the rerun of the ECO stage reached the second detailed route at
+  20:00 on the session's clock.
