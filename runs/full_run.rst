@@ -678,5 +678,37 @@ database.
   0th iteration with ``[ERROR DRT-1231] Pin ...sequence_value\[9\]$_DFFE_PP_/SE does not have access
   point`` (and one register-file flop's SE pin), on scan-enable nets that the pass had not touched. The
   ECO now destroys the wires of the nets on such pins and routes again, at most twice (872139f, with
-  the escaped cell name of 95a2b79); the rerun of the ECO stage reached the second detailed route at
-  20:00 on the session's clock.
+  the escaped cell name of 95a2b79). In the rerun (ECO stage 5,333 s) the retry's first detailed route
+  stopped on the same two pins; the second, after both nets lost their wires, passed the 0th iteration
+  with 51,248 markers and stuck at 2,207 from the 5th iteration to the 10th. The pass's own extraction
+  read setup -22.0 ps and hold +7.1 ps (its ``before`` line, on the route stage's extraction: setup
+  -27.2 ps, hold -7.3 ps), but with router violations left it was dropped, and the final stage took the
+  route database.
+- Final (268 s) and GDS:
+
+.. code-block:: text
+
+   cells 147272, SLVT 7241 (4.9%)
+   ss: insertion 295.6 to 360.6 ps, mean 317.1 ps, skew 65.0 ps over 19195 clock pins; SRAMs 302.6 to 317.7 ps
+   ff: insertion 210.7 to 269.7 ps, mean 227.3 ps, skew 58.9 ps over 19195 clock pins; SRAMs 215.0 to 225.6 ps
+   setup ss: wns -27.2 ps, tns -439.7 ps
+   hold ff: wns -7.3 ps, tns -455.9 ps
+
+Diagnosis
+---------
+
+The clock gates close most of the insertion gap: the latest register clock pin at SS comes at 360.6 ps
+on the final database against 420.3 ps on full-6's (limit 350 ps), and skew stays at 65.0 ps. The setup
+miss is a skew and fanout path: ``u_input.beat_user[0]`` launches at 349.5 ps of clock latency, and the
+Gold generator register ``u_input.u_decoder.g_entry[10].u_gold.x1[30]`` captures at 288.9 ps, under its
+own clock gate, so 60.5 ps of the period go to the tree; on the way a BUFx10 drives 81 loads (166 ps
+into one OR4x1) and another 65 loads (97 ps into one OR3x1). After global routing the same endpoints
+met timing on estimated parasitics with 34.3 ps of tree skew at the tree stage; routing spread the tree
+to 65 ps. The hold misses (-7.3 ps) are covariance sums and scan inputs, which the dropped pass had
+repaired.
+
+The repair pass that would have closed both failed on the router, not on timing. The DRT-1231 pins are
+SE pins of scan flops beside which the pass legalized new hold buffers: rerouting the nets does not give
+the pins an access point, and the retry is not a fix. Placing hold buffers with padding, or checking the
+pins' access after legalization and moving the offending buffer, is the next change. full-6 stays the
+best routed database; nothing of full-8b went to the whole sign-off.

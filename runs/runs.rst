@@ -306,3 +306,15 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - 127,469
      - not counted
      - full_run.rst
+   * - full-8b
+     - 2026-12-23
+     - ed19b1d
+     - GDS (ICGx2 SLVT gates, ECO pass 0, output buffers at pins); ECO pass 1 dropped on 2,207 router markers; not signed off
+     - -27.2 (final)
+     - -439.7 (final)
+     - -7.3 (final)
+     - none, 34.70%
+     - router 0 (route database)
+     - 147,272
+     - not counted
+     - full_run.rst
