@@ -21,14 +21,16 @@ apart along the south edge. full-6 stays the best routed database, and every fig
 full-6's. The lanes region is out of the floorplan again; the tree stage's and the ECO's clock leaf
 splits (commits c15412d and 21a7890) are in the flow and have not yet gone through a whole run.
 
-Run full-8 (runs/full_run.rst "full-8") is the first to take ICGx2 SLVT clock gates, the ECO's pass 0
-and output port buffers at their pins through the whole flow. Up to its ECO stage (full-8b, clone of
-bd40959) it is better than full-6: SS clock insertion 311.9 to 346.2 ps at the tree stage (full-6 370.9
-to 407.6 ps), global route without overflow at setup +8.6 ps and hold +7.4 ps, and detailed route with
-0 violations. Its final database and sign-off were not yet made at commit 95a2b79, so no figure below
-is full-8's. The sign-off's `ir` check on full-7a's final database, the first routed one with the core
-grid's M5 at 5.4 um, reads 1.42% on VDD and 1.77% on VSS (`signoff run --only ir,clocks`), so the
-finer grid closes the supply drop; the full-6 row stays until a signed database carries that grid.
+Run full-8 (runs/full_run.rst "full-8") took ICGx2 SLVT clock gates, the ECO's pass 0 and output
+port buffers at their pins through the whole flow (full-8b, clone of bd40959, with the ECO of 95a2b79).
+Its clock tree is the best so far: SS insertion 295.6 to 360.6 ps on the final database (full-6 up to
+420.3 ps), skew 65.0 ps. But its ECO repair pass, which read setup -22.0 ps and hold +7.1 ps on its own
+extraction, left 2,207 router markers round two scan flops' SE pins without an access point beside new
+hold buffers, and was dropped; the final database, the route stage's, reads setup -27.2 ps and hold
+-7.3 ps. It is not signed off, and no figure below is full-8's. The sign-off's `ir` check on full-7a's
+final database, the first routed one with the core grid's M5 at 5.4 um, reads 1.42% on VDD and 1.77% on
+VSS (`signoff run --only ir,clocks`), so the finer grid closes the supply drop; the full-6 row stays until
+a signed database carries that grid.
 
 ![Final database of full-6 (RTL of ed19b1d), each unit's cells in their own colour by flow/scripts/unit_picture.py: input stage west, lanes and combiner around the capture SRAMs C0 to C3, register-file region dotted in the middle, history SRAMs H0 and H1 with the SINR unit, sorter, report and output east; part of the SINR unit lies in the southwest corner, and grey marks the flow's buffers and the clock tree](doc/layout.png)
 
