@@ -116,7 +116,9 @@ Open (each stands in `signoff/pending` with its figure):
   within 60 um and balancing on legalized positions brings the tree stage to 323.5 to 356.7 ps (run
   ct-7 in runs/clock_tree.rst), still 6.7 ps over. The tree stage now does so (bd85ca5). ICGx2 SLVT clock
   gates in place of the ICGx1 LVT ones that synthesis maps brought the same tree stage to 311.9 to 346.2
-  ps (ct-10), not yet in the flow; moving late gates a level up made it worse (ct-9, 365.6 ps).
+  ps (ct-10); moving late gates a level up made it worse (ct-9, 365.6 ps). With the ICGx2 SLVT gates in
+  the flow, full-8b's final database reads 295.6 to 360.6 ps at SS, 10.6 ps over, on a database that
+  misses setup (-27.2 ps).
 - Register-file region beside the lanes (second deliverable): the lanes' cells end 10.21 um from the
   region against 5 um. Placement put the lanes without a guide toward the band. A lanes region against
   the band (full-7) met the check at 0.06 um but displaced the covariance sets and broke the clock tree;
