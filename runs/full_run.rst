@@ -712,3 +712,20 @@ SE pins of scan flops beside which the pass legalized new hold buffers: reroutin
 the pins an access point, and the retry is not a fix. Placing hold buffers with padding, or checking the
 pins' access after legalization and moving the offending buffer, is the next change. full-6 stays the
 best routed database; nothing of full-8b went to the whole sign-off.
+
+Hand-off views of full-8b
+-------------------------
+
+``make handoff`` and ``make handoff-check`` in the run's clone on its final database. With the output
+port buffers at their pins, every figure of the timing models agrees with the block's (12 of 12; full-6
+11 of 12, clock to ``m_axis_rpt_tdata[0]`` at FF 5.0 ps early):
+
+.. code-block:: text
+
+   PASS SS     clock to m_axis_rpt_tdata[0]       463.9     463.4    -0.5
+   PASS SS     clock to s_axis_re_tready          571.4     571.0    -0.4
+   PASS FF     setup m_axis_rpt_tready             -5.4      -5.4    -0.0
+   PASS FF     clock to m_axis_rpt_tdata[0]       299.3     298.9    -0.5
+   PASS FF     clock to s_axis_re_tready          362.8     362.4    -0.3
+
+The committed views in ``macro/`` stay full-6's, the best signed database's.
