@@ -125,7 +125,8 @@ Open (each stands in `signoff/pending` with its figure):
   a guide for the lanes needs a place of its own for the covariance sets.
 - Hand-off model: clock to `m_axis_rpt_tdata[0]` at FF reads 5.0 ps early against the 3.3 ps that the
   check allows. The model adds output load as if it sat on the driver, which lies on a long extracted
-  wire from its pin.
+  wire from its pin. With the output port buffers placed at their pins (6556cc0), full-8b's views agree
+  on all 12 figures (that one -0.5 ps); the committed views stay full-6's.
 - About 20,400 repair cells, most of them hold buffers, were added after placement; the worst hold
   endpoints were scan inputs, where a chain joins flops of differently balanced branches. The chains
   are ordered by position alone.
