@@ -729,3 +729,20 @@ port buffers at their pins, every figure of the timing models agrees with the bl
    PASS FF     clock to s_axis_re_tready          362.8     362.4    -0.3
 
 The committed views in ``macro/`` stay full-6's, the best signed database's.
+
+Supply drop and clock checks of the sign-off on full-8b
+-------------------------------------------------------
+
+``signoff run signoff/sharpbill_bre.toml --only ir,clocks`` on full-8b's final database (signoff 1.6d,
+four jobs):
+
+.. code-block:: text
+
+   FAIL  clocks       10 of 11 items passed, 1818 s
+           fail pending/slew/*: nothing fails under the pending row sharpbill_bre:clocks:slew/*: remove the row
+   FAIL  ir           2 of 3 items passed, 1885 s
+           fail pending/drop/*: nothing fails under the pending row sharpbill_bre:ir:drop/*: remove the row
+   ir: worst static drop 1.48 % and 1.40 % on the two rails (limit 3 %)
+
+Both checks pass on the design; each fails only on its pending row, which stands for full-6, the best
+signed database, and goes when a release database carries the 5.4 um grid and the ICGx2 clock gates.
