@@ -109,7 +109,10 @@ Open (each stands in `signoff/pending` with its figure):
   leaf buffer drives 14 sinks spread over 39 um from the east end of the group. The tree stage now splits
   leaves over 50 ps at SS, and an ECO pass 0 splits those over 55 ps on the routed extraction; on
   full-6's route database that pass took the clock pins over 55 ps at SS from 21 to 0 with no router
-  violation, and left hold at -9.0 ps for the repair passes (not yet through a whole run).
+  violation, and left hold at -9.0 ps for the repair passes. On full-8b's final database (ICGx2 SLVT
+  gates, pass 0 found no leaf to split) the sign-off's clock slew passes in both modes, and its supply
+  drop reads 1.48% and 1.40% (`--only ir,clocks`); the rows stay for full-6 until a signed database
+  carries both.
 - Clock insertion at SS: 420.3 ps against 350 ps on full-6's final database (skew 63.7 ps passes; FF
   and TT pass). The latest sinks sit three to four buffer levels below ICGx1 clock gates, which a gate
   tree clustered across half the core reaches. On full-6's placement, clustering the gates by twelve
