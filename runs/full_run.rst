@@ -676,7 +676,7 @@ database.
   it); it cleared 34 slew violations with 48 buffers, swapped 47 cells to SLVT and sized 4 (setup
   +9.8 ps on its estimate), and added 1,421 hold buffers. Its detailed route then stopped twice in the
   0th iteration with ``[ERROR DRT-1231] Pin ...sequence_value\[9\]$_DFFE_PP_/SE does not have access
-  point`` (and one register-file flop's SE pin), on scan-enable nets that the pass had not touched. The
+  point`` (and one register-file flop's SE pin), on scan-enable nets that the pass had not rerouted. The
   ECO now destroys the wires of the nets on such pins and routes again, at most twice (872139f, with
   the escaped cell name of 95a2b79). In the rerun (ECO stage 5,333 s) the retry's first detailed route
   stopped on the same two pins; the second, after both nets lost their wires, passed the 0th iteration
@@ -708,10 +708,13 @@ to 65 ps. The hold misses (-7.3 ps) are covariance sums and scan inputs, which t
 repaired.
 
 The repair pass that would have closed both failed on the router, not on timing. The DRT-1231 pins are
-SE pins of scan flops beside which the pass legalized new hold buffers: rerouting the nets does not give
-the pins an access point, and the retry is not a fix. Placing hold buffers with padding, or checking the
-pins' access after legalization and moving the offending buffer, is the next change. full-6 stays the
-best routed database; nothing of full-8b went to the whole sign-off.
+the SE pins of two scan flops on scan-enable nets of 49 and 54 pins. Both flops, and their neighbours in
+their rows, have the same master and place in the route database and in the pass's database (read with
+an odb script), so the pass did not move them or put a cell beside them in the row; what took the pins'
+access is not found. Rerouting the nets lets the router pass the pins but did not clear the markers, so
+the retry is not a fix. The next step is to read the pass's markers (``eco_pass1_drc.rpt``) and the
+cells in the rows above and below those flops. full-6 stays the best routed database; nothing of
+full-8b went to the whole sign-off.
 
 Hand-off views of full-8b
 -------------------------

@@ -119,7 +119,7 @@ global_route -end_incremental -congestion_report_file $build/reports/eco_pass${p
 # The passes are bounded as in the route stage. After 496 changed cells, three passes left 2,766, 247 and
 # 135 markers, in 16, 15 and 1 minutes.
 # The router can stop with DRT-1231 on a pin without an access point, on a net that the pass did not touch
-# (full-8b pass 1: the SE pins of two scan flops beside new hold buffers). Those nets lose their wires too
+# (full-8b pass 1: the SE pins of two scan flops that the pass had not moved). Those nets lose their wires too
 # and the router runs again, at most twice. On full-8b the rerun passed the pins but stuck at 2,207 markers,
 # so the pass was dropped: the retry does not give a blocked pin an access point.
 set violations 0

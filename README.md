@@ -25,8 +25,8 @@ Run full-8 (runs/full_run.rst "full-8") took ICGx2 SLVT clock gates, the ECO's p
 port buffers at their pins through the whole flow (full-8b, clone of bd40959, with the ECO of 95a2b79).
 Its clock tree is the best so far: SS insertion 295.6 to 360.6 ps on the final database (full-6 up to
 420.3 ps), skew 65.0 ps. But its ECO repair pass, which read setup -22.0 ps and hold +7.1 ps on its own
-extraction, left 2,207 router markers round two scan flops' SE pins without an access point beside new
-hold buffers, and was dropped; the final database, the route stage's, reads setup -27.2 ps and hold
+extraction, left 2,207 router markers after the router had stopped on two scan flops' SE pins without an
+access point, and was dropped; the final database, the route stage's, reads setup -27.2 ps and hold
 -7.3 ps. It is not signed off, and no figure below is full-8's. The sign-off's `ir` check on full-7a's
 final database, the first routed one with the core grid's M5 at 5.4 um, reads 1.42% on VDD and 1.77% on
 VSS (`signoff run --only ir,clocks`), so the finer grid closes the supply drop; the full-6 row stays until
