@@ -712,8 +712,13 @@ the SE pins of two scan flops on scan-enable nets of 49 and 54 pins. Both flops,
 their rows, have the same master and place in the route database and in the pass's database (read with
 an odb script), so the pass did not move them or put a cell beside them in the row; what took the pins'
 access is not found. Rerouting the nets lets the router pass the pins but did not clear the markers, so
-the retry is not a fix. The next step is to read the pass's markers (``eco_pass1_drc.rpt``) and the
-cells in the rows above and below those flops. full-6 stays the best routed database; nothing of
+the retry is not a fix. The pass's marker report holds 2,207 markers: 1,015 shorts, 869 end-of-line
+keep-outs, 245 spacing and 78 cut markers, 1,141 of them on M2, spread over the whole core (no 25 um tile
+holds more than 131, the densest in the register file's south half) and not gathered at the two pins.
+The retry's incremental global route, after a detailed route that had stopped, so likely left many nets
+to route again (51,248 markers after its 0th iteration against none in the first attempt's 10% mark).
+Next steps: read the cells in the rows above and below those flops, and retry in a fresh session from
+the pass's database rather than in the one whose detailed route stopped. full-6 stays the best routed database; nothing of
 full-8b went to the whole sign-off.
 
 Hand-off views of full-8b
