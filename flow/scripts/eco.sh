@@ -16,13 +16,44 @@ figures() {
 
 : > "$summary"
 
+# A pass whose detailed route stops on a pin without an access point (DRT-1231) writes "router stopped" lines
+# instead of its figures. It runs once more in a new session, routing on the access points that it wrote into
+# the database before its global route (FLOW_ECO_NO_PIN_ACCESS); a second stop drops it.
+run_pass() {
+  local report=$build/reports/eco_pass$1.txt
+  rm -f "$report"
+  FLOW_ECO_PASS=$1 FLOW_ECO_DB=$database FLOW_ECO_SPEF=$parasitics \
+    openroad -exit -no_init -threads "$FLOW_THREADS" flow/scripts/eco.tcl
+  if grep -q "^router stopped: " "$report"; then
+    cp "$report" "$build/reports/eco_pass$1_stopped.txt"
+    grep "^router stopped: " "$report" | sed "s/^/pass $1, first route: /" >> "$summary"
+    FLOW_ECO_PASS=$1 FLOW_ECO_DB=$database FLOW_ECO_SPEF=$parasitics FLOW_ECO_NO_PIN_ACCESS=1 \
+      openroad -exit -no_init -threads "$FLOW_THREADS" flow/scripts/eco.tcl
+    if ! grep -q "^router stopped: " "$report"; then
+      echo "pass $1 routed on the database's access points" >> "$summary"
+    fi
+  fi
+}
+
+# true when the pass's report says that its detailed route stopped, and the pass is dropped
+stopped() {
+  local report=$build/reports/eco_pass$1.txt
+  if grep -q "^router stopped: " "$report"; then
+    grep "^router stopped: " "$report" | sed "s/^/pass $1: /" >> "$summary"
+    echo "pass $1 dropped: its detailed route stopped twice" >> "$summary"
+    return 0
+  fi
+  return 1
+}
+
 # Pass 0 splits the clock leaves over FLOW_CLOCK_SLEW_LIMIT and nothing else. It is kept when it leaves fewer
 # clock pins over the limit and no router violation.
-FLOW_ECO_PASS=0 FLOW_ECO_DB=$database FLOW_ECO_SPEF=$parasitics \
-  openroad -exit -no_init -threads "$FLOW_THREADS" flow/scripts/eco.tcl
+run_pass 0
 report=$build/reports/eco_pass0.txt
 if grep -q "^nothing to split$" "$report"; then
   echo "pass 0: no clock leaf over the limit" >> "$summary"
+elif stopped 0; then
+  :
 else
   read -r setup_before hold_before slew_before clock_before < <(figures before "$report")
   read -r setup_after hold_after slew_after clock_after < <(figures after "$report")
@@ -42,9 +73,11 @@ else
 fi
 
 for pass in $(seq 1 "$passes"); do
-  FLOW_ECO_PASS=$pass FLOW_ECO_DB=$database FLOW_ECO_SPEF=$parasitics \
-    openroad -exit -no_init -threads "$FLOW_THREADS" flow/scripts/eco.tcl
+  run_pass "$pass"
   report=$build/reports/eco_pass$pass.txt
+  if stopped "$pass"; then
+    break
+  fi
   read -r setup_before hold_before slew_before clock_before < <(figures before "$report")
   read -r setup_after hold_after slew_after clock_after < <(figures after "$report")
   if [[ -z "${clock_after:-}" || -z "${clock_before:-}" ]]; then
@@ -54,11 +87,11 @@ for pass in $(seq 1 "$passes"); do
   violations=$(sed -n 's/^router violations \(\S*\)$/\1/p' "$report")
   head -n 8 "$report" >> "$summary"
 
-  # a pass is kept when it gains setup or clears slew or clock slew without losing any, and without a
-  # router violation or a new hold miss
+  # a pass is kept when it gains setup, hold where hold missed, or clears slew or clock slew without losing any,
+  # and without a router violation or a new hold miss
   keep=$(awk -v sb="$setup_before" -v sa="$setup_after" -v lb="$slew_before" -v la="$slew_after" \
     -v cb="$clock_before" -v ca="$clock_after" -v hb="$hold_before" -v ha="$hold_after" -v drv="$violations" \
-    'BEGIN { gain = (sa > sb + 1.0 || la < lb || ca < cb);
+    'BEGIN { gain = (sa > sb + 1.0 || la < lb || ca < cb || (hb < 0 && ha > hb + 1.0));
              loss = (sa < sb - 1.0 || la > lb || ca > cb || (ha < 0 && ha < hb) || drv > 0);
              print (gain && !loss) ? 1 : 0 }')
   if [[ "$keep" != 1 ]]; then

@@ -90,11 +90,56 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Every net on a new, resized or moved cell loses its wires and is routed again.
+# Masters whose pins and routing-layer obstructions have the same shapes, as the LVT and SLVT flavours of an
+# ASAP7 cell do (their LEF macros differ only in the threshold implant's obstruction layer).
+set ::footprints [dict create]
+proc master_shapes {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [list [$mterm getName] [lsort $boxes]]
+  }
+  set obstructions {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
+    lappend obstructions [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort -index 0 $pins] [lsort $obstructions]]
+}
+proc same_footprint {old new} {
+  if {$old eq $new} {
+    return 1
+  }
+  if {![dict exists $::footprints $old $new]} {
+    set db [ord::get_db]
+    dict set ::footprints $old $new [expr {[master_shapes [$db findMaster $old]] eq [master_shapes [$db findMaster $new]]}]
+  }
+  return [dict get $::footprints $old $new]
+}
+
+# Every net on a new, moved or resized cell loses its wires and is routed again. A cell swapped in place to a
+# master of the same footprint (a threshold swap) keeps its nets' wires: its pins have the same shapes where
+# they were. In full-8b's first pass every net on a swapped cell was rerouted with the rest.
 set rerouted [dict create]
+set kept_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] master_before location_before
+    if {$location_before eq [$inst getLocation]} {
+      if {$master_before eq [[$inst getMaster] getName]} continue
+      if {[same_footprint $master_before [[$inst getMaster] getName]]} {
+        incr kept_swaps
+        continue
+      }
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
@@ -114,45 +159,42 @@ if {$pass == 1} {
   }
   dict set rerouted [$port_net getName] 1
 }
+# The router's access points are computed again for the pass's cells before the incremental global route, as
+# the global route stage does before its own, so that the new guides reach the pins where the detailed router
+# will enter them. In full-8b the pass ran without it, and its detailed route stopped with DRT-1231 on the SE
+# pins of two scan flops that it had not moved, on scan-enable nets that its slew repair had buffered.
+pin_access
 global_route -end_incremental -congestion_report_file $build/reports/eco_pass${pass}_congestion.rpt
 
 # The passes are bounded as in the route stage. After 496 changed cells, three passes left 2,766, 247 and
 # 135 markers, in 16, 15 and 1 minutes.
-# The router can stop with DRT-1231 on a pin without an access point, on a net that the pass did not touch
-# (full-8b pass 1: the SE pins of two scan flops that the pass had not moved). Those nets lose their wires too
-# and the router runs again, at most twice. On full-8b the rerun passed the pins but stuck at 2,207 markers,
-# so the pass was dropped: the retry does not give a blocked pin an access point.
+# A detailed route that stops (DRT-1231, a pin without an access point) ends the pass with a report that says
+# so, and eco.sh drops the pass. full-8b's retry in the same session, after the stopped route, passed the two
+# pins but left 2,207 markers over the whole core.
 set violations 0
 if {[dict size $rerouted] > 0} {
-  set attempt 0
-  while {1} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/reports/eco_pass${pass}_drc.rpt -droute_end_iter 10 -verbose 1} message]
-    set messages [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
-    if {[llength $pins] == 0 || [incr attempt] > 2} {
+  # A pass run again after such a stop routes on the access points that pin_access wrote into the database
+  # above, from which the incremental global route took its pins, instead of computing them once more.
+  set route_options {}
+  if {[info exists ::env(FLOW_ECO_NO_PIN_ACCESS)] && $::env(FLOW_ECO_NO_PIN_ACCESS) == 1} {
+    set route_options -no_pin_access
+  }
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/reports/eco_pass${pass}_drc.rpt -droute_end_iter 10 -verbose 1 {*}$route_options} message]
+  set messages [utl::teeStringEnd]
+  if {$failed} {
+    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} "$messages\n$message"]]
+    if {[llength $pins] == 0} {
       error $message
     }
-    global_route -start_incremental
-    foreach {line pin} $pins {
-      # the message names the cell as the database does, brackets escaped where the name holds them so
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
-      }
-      if {$inst eq "NULL"} {
-        error "DRT-1231 on $pin, whose cell is not in the database"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set rerouted [$net getName] 1
-      puts "router stopped on $pin without an access point: [$net getName] routed again"
+    set report [open $build/reports/eco_pass$pass.txt w]
+    puts $report "pass $pass on [file tail $::env(FLOW_ECO_DB)]"
+    puts $report "changed cells [llength $changed], threshold swaps kept in place $kept_swaps, rerouted nets [dict size $rerouted]"
+    foreach pin $pins {
+      puts $report "router stopped: $pin"
     }
-    global_route -end_incremental -congestion_report_file $build/reports/eco_pass${pass}_congestion_retry$attempt.rpt
+    close $report
+    exit
   }
   set violations [drt::detailed_route_num_drvs]
 }
@@ -178,7 +220,7 @@ puts $report [format "before: setup ss wns %.1f ps, hold ff wns %.1f ps, slew vi
 puts $report [format "after: setup ss wns %.1f ps, hold ff wns %.1f ps, slew violations %d, clock slew over limit %d" \
   [worst_slack -corner ss -max] [worst_slack -corner ff -min] [sta::max_slew_violation_count] [clock_slew_count]]
 puts $report [format "setup ss tns %.1f ps" [total_negative_slack -corner ss -max]]
-puts $report "changed cells [llength $changed], rerouted nets [dict size $rerouted]"
+puts $report "changed cells [llength $changed], threshold swaps kept in place $kept_swaps, rerouted nets [dict size $rerouted]"
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
