@@ -17,22 +17,26 @@ figures() {
 : > "$summary"
 
 # A pass whose detailed route stops on a pin without an access point (DRT-1231) writes "router stopped" lines
-# instead of its figures. It runs once more in a new session, routing on the access points that it wrote into
-# the database before its global route (FLOW_ECO_NO_PIN_ACCESS); a second stop drops it.
+# instead of its figures. It runs again in a new session with the wires of the named pins' nets taken off too
+# (attempt 2), then with every signal wire taken off (attempt 3); a stop in the third drops the pass.
 run_pass() {
   local report=$build/reports/eco_pass$1.txt
-  rm -f "$report"
-  FLOW_ECO_PASS=$1 FLOW_ECO_DB=$database FLOW_ECO_SPEF=$parasitics \
-    openroad -exit -no_init -threads "$FLOW_THREADS" flow/scripts/eco.tcl
-  if grep -q "^router stopped: " "$report"; then
-    cp "$report" "$build/reports/eco_pass$1_stopped.txt"
-    grep "^router stopped: " "$report" | sed "s/^/pass $1, first route: /" >> "$summary"
-    FLOW_ECO_PASS=$1 FLOW_ECO_DB=$database FLOW_ECO_SPEF=$parasitics FLOW_ECO_NO_PIN_ACCESS=1 \
-      openroad -exit -no_init -threads "$FLOW_THREADS" flow/scripts/eco.tcl
+  local pins=""
+  local attempt
+  for attempt in 1 2 3; do
+    rm -f "$report"
+    FLOW_ECO_PASS=$1 FLOW_ECO_DB=$database FLOW_ECO_SPEF=$parasitics FLOW_ECO_ATTEMPT=$attempt \
+      FLOW_ECO_STOPPED_PINS="$pins" openroad -exit -no_init -threads "$FLOW_THREADS" flow/scripts/eco.tcl
     if ! grep -q "^router stopped: " "$report"; then
-      echo "pass $1 routed on the database's access points" >> "$summary"
+      if (( attempt > 1 )); then
+        echo "pass $1 routed at attempt $attempt" >> "$summary"
+      fi
+      return
     fi
-  fi
+    cp "$report" "$build/reports/eco_pass$1_stopped$attempt.txt"
+    grep "^router stopped: " "$report" | sed "s/^/pass $1, attempt $attempt: /" >> "$summary"
+    pins="$pins $(sed -n 's/^router stopped: Pin \(\S*\) does not have access point$/\1/p' "$report" | tr '\n' ' ')"
+  done
 }
 
 # true when the pass's report says that its detailed route stopped, and the pass is dropped
@@ -40,7 +44,7 @@ stopped() {
   local report=$build/reports/eco_pass$1.txt
   if grep -q "^router stopped: " "$report"; then
     grep "^router stopped: " "$report" | sed "s/^/pass $1: /" >> "$summary"
-    echo "pass $1 dropped: its detailed route stopped twice" >> "$summary"
+    echo "pass $1 dropped: its detailed route stopped in three attempts" >> "$summary"
     return 0
   fi
   return 1

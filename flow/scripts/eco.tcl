@@ -159,28 +159,56 @@ if {$pass == 1} {
   }
   dict set rerouted [$port_net getName] 1
 }
+# A pass run again after its detailed route stopped (DRT-1231, a pin without an access point, on a net that
+# the pass had not touched) also takes the wires off the nets of the pins named in the stop, as the sign-off's
+# notes on ASAP7 describe ('signoff help closing'); a third attempt takes every signal wire off and routes
+# the whole design again on its guides. In full-8b a retry inside the session whose route had stopped left
+# 2,207 markers, so each attempt is a new session (eco.sh).
+set attempt [expr {[info exists ::env(FLOW_ECO_ATTEMPT)] ? $::env(FLOW_ECO_ATTEMPT) : 1}]
+if {$attempt >= 2} {
+  foreach pin [split [string trim $::env(FLOW_ECO_STOPPED_PINS)] " "] {
+    if {$pin eq ""} continue
+    # the message names the cell as the database does, brackets escaped where the name holds them so
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+      error "DRT-1231 on $pin, whose cell is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set rerouted [$net getName] 1
+    puts "attempt $attempt: [$net getName] on $pin routed again"
+  }
+}
+if {$attempt >= 3} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set rerouted [$net getName] 1
+  }
+  puts "attempt $attempt: every signal wire taken off"
+}
 # The router's access points are computed again for the pass's cells before the incremental global route, as
 # the global route stage does before its own, so that the new guides reach the pins where the detailed router
-# will enter them. In full-8b the pass ran without it, and its detailed route stopped with DRT-1231 on the SE
-# pins of two scan flops that it had not moved, on scan-enable nets that its slew repair had buffered.
+# will enter them.
 pin_access
 global_route -end_incremental -congestion_report_file $build/reports/eco_pass${pass}_congestion.rpt
 
 # The passes are bounded as in the route stage. After 496 changed cells, three passes left 2,766, 247 and
 # 135 markers, in 16, 15 and 1 minutes.
-# A detailed route that stops (DRT-1231, a pin without an access point) ends the pass with a report that says
-# so, and eco.sh drops the pass. full-8b's retry in the same session, after the stopped route, passed the two
-# pins but left 2,207 markers over the whole core.
+# A detailed route that stops on DRT-1231 ends the session with a report that names the pins, and eco.sh runs
+# the pass again (above) or, after the third attempt, drops it.
 set violations 0
 if {[dict size $rerouted] > 0} {
-  # A pass run again after such a stop routes on the access points that pin_access wrote into the database
-  # above, from which the incremental global route took its pins, instead of computing them once more.
-  set route_options {}
-  if {[info exists ::env(FLOW_ECO_NO_PIN_ACCESS)] && $::env(FLOW_ECO_NO_PIN_ACCESS) == 1} {
-    set route_options -no_pin_access
-  }
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/eco_pass${pass}_drc.rpt -droute_end_iter 10 -verbose 1 {*}$route_options} message]
+  set failed [catch {detailed_route -output_drc $build/reports/eco_pass${pass}_drc.rpt -droute_end_iter 10 -verbose 1} message]
   set messages [utl::teeStringEnd]
   if {$failed} {
     set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} "$messages\n$message"]]
@@ -189,7 +217,7 @@ if {[dict size $rerouted] > 0} {
     }
     set report [open $build/reports/eco_pass$pass.txt w]
     puts $report "pass $pass on [file tail $::env(FLOW_ECO_DB)]"
-    puts $report "changed cells [llength $changed], threshold swaps kept in place $kept_swaps, rerouted nets [dict size $rerouted]"
+    puts $report "attempt $attempt: changed cells [llength $changed], threshold swaps kept in place $kept_swaps, rerouted nets [dict size $rerouted]"
     foreach pin $pins {
       puts $report "router stopped: $pin"
     }
@@ -220,7 +248,7 @@ puts $report [format "before: setup ss wns %.1f ps, hold ff wns %.1f ps, slew vi
 puts $report [format "after: setup ss wns %.1f ps, hold ff wns %.1f ps, slew violations %d, clock slew over limit %d" \
   [worst_slack -corner ss -max] [worst_slack -corner ff -min] [sta::max_slew_violation_count] [clock_slew_count]]
 puts $report [format "setup ss tns %.1f ps" [total_negative_slack -corner ss -max]]
-puts $report "changed cells [llength $changed], threshold swaps kept in place $kept_swaps, rerouted nets [dict size $rerouted]"
+puts $report "attempt $attempt: changed cells [llength $changed], threshold swaps kept in place $kept_swaps, rerouted nets [dict size $rerouted]"
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
