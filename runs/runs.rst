@@ -318,3 +318,27 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - 147,272
      - not counted
      - full_run.rst
+   * - rr-3a
+     - 2026-12-23
+     - ed19b1d
+     - stopped at the tree stage (lanes region and a covariance region east of the register file); region check passed
+     - -24.2 (tree)
+     - -175.5 (tree)
+     - -34.7 (tree)
+     - n/a
+     - n/a
+     - 141,936
+     - not counted
+     - regfile_region.rst
+   * - rr-3b
+     - 2026-12-23
+     - ed19b1d
+     - stopped at placement (lanes region over the core's height, covariance region in the lanes column); region check passed
+     - -88.3 (placement)
+     - -9,738.5 (placement)
+     - -13.7 (placement, ideal clocks)
+     - n/a
+     - n/a
+     - 129,806
+     - not counted
+     - regfile_region.rst
