@@ -36,14 +36,20 @@ full-8b and full-9 place alike). Three attempts have been made.
      - 0.06 um, passed
      - -88.3 ps at placement
      - combiner split into three places (around C0, the lanes column, the northeast)
+   * - rr-3c
+     - rr-3b's lanes region, the band between the capture SRAMs split by area into a combiner region
+       (x 61.67 to 89.80 um) and a covariance region (x 89.80 to 116.05 um), y 45.36 to 124.20 um
+     - 0.17 um, passed
+     - -1.3 ps at placement
+     - tree stage stopped: two hold buffers found no site (DPL-0036)
 
 rr-3: a region for the covariance sets too
 ------------------------------------------
 
 full-7a's diagnosis was that a lanes region takes the place where the placer had put the covariance sets,
-so rr-3 gave the sets a region of their own. Both runs were ``make place`` in a clone of d5835d0 with the
-synthesis of full-9 reused by its hash, eight threads, beside full-9; rr-3a also went through ``make cts``.
-Neither floorplan change was committed.
+so rr-3 gave the sets a region of their own. Each run was ``make place`` in a clone of d5835d0 with the
+synthesis of full-9 reused by its hash, eight threads, beside full-9; rr-3a and rr-3c also went on to
+``make cts``. No floorplan change was committed.
 
 In full-9's global placement (the same as full-6's) 71% of the covariance area, 824 of 1,164 um2, lay east
 of the register file, and each set's registers spanned x 115 to 250 um. rr-3a put the sets where most of
@@ -69,8 +75,32 @@ the capture SRAMs west of a narrow lanes region over the core's height. The regi
 the combiner, now fenced out of the band, split three ways and setup at placement read -88.3 ps (TNS
 -9,738.5 ps), worst inside the combiner (``u_combiner.operand[89]`` to ``partial[180]``).
 
-The unit that moves once the band is fenced is the combiner. The next attempt is rr-3b's layout with a
-combiner region in the band too: combiner x 61.65 to about 89.8 um, covariance sets about 89.8 to
-116.05 um, both near 56% full, so that the band reads combiner, covariance sets, lanes, register file from
-west to east. It has not been run. Until a whole run carries such a floorplan the check stays in the
+The unit that moves once the band is fenced is the combiner, so rr-3c fenced it too. The band between the
+capture SRAMs is split by area between a combiner region and a covariance region (1,240.6 and 1,156.5 um2,
+both 55.9% full), and reads combiner, covariance sets, lanes, register file from west to east. Every unit
+then sits whole in its place, the SINR unit, sorter and report stay east, and the check passes:
+
+.. code-block:: text
+
+   lanes' cells: 116.05 to 127.55 um in x, 6.75 to 168.48 um in y
+   PASS region 0.17 um from the lanes' cells, at most 5 um
+   setup ss: wns -1.3 ps, tns -2.3 ps
+   hold ff (ideal clocks): wns -14.6 ps, tns -1041.5 ps
+   cells 127880, SLVT 1408 (1.1%)
+
+The worst setup endpoints at placement are the register file's lag products
+(``u_regfile.stream_slice[0].u_lag.product_sums[63]``, -1.29 ps). The tree stage did not finish. Its
+setup repair ended at -18.5 ps on its own estimate (``u_report.issue_pair[15]``), hold repair added 10,756
+buffers and ended at -53.3 ps (``u_input.beat_data[246]``), and legalization then stopped:
+
+.. code-block:: text
+
+   [INFO DPL-0035]  hold46852
+   [INFO DPL-0035]  hold46870
+   [ERROR DPL-0036] Detailed placement failed.
+
+The database was not kept, so where the two buffers were is not known. The lanes region's strips north and
+south of the band are 5.8 um wide beside C1 and C3, and the northern one is 73.0% full against 54 to 58% in
+every other region, which makes it the likely place. Widening those strips, and the hold figure at the
+input ports, are the next steps; until a whole run carries such a floorplan the check stays in the
 pending list with full-9's figure.

@@ -342,3 +342,15 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - 129,806
      - not counted
      - regfile_region.rst
+   * - rr-3c
+     - 2026-12-24
+     - ed19b1d
+     - tree stage stopped on DPL-0036 (combiner, covariance and lanes regions); region check passed at placement
+     - -1.3 (placement)
+     - -2.3 (placement)
+     - -14.6 (placement, ideal clocks)
+     - n/a
+     - n/a
+     - 127,880
+     - not counted
+     - regfile_region.rst
