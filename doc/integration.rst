@@ -54,7 +54,7 @@ Supplies
 ``VDD`` and ``VSS`` are straps 1.6 um wide at a pitch of 21.6 um, a pair 2.0 um apart, horizontal on M8
 (eight a net, from x = 1.08 to 252.072) and vertical on M9 (twelve a net, from y = 1.071 to 168.489).
 The first VDD straps are at y = 9.28 on M8 and x = 9.28 on M9, each VSS strap 3.6 um below or west of
-its VDD strap. Inside the macro they reach an M5 and M6 mesh at 10.8 um through stacked vias, and the M1 and
+its VDD strap. Inside the macro they reach a mesh of M5 at 5.4 um and M6 at 10.8 um through stacked vias, and the M1 and
 M2 rails below it. The top connects its own M8 and M9 grid to the straps by laying straps of the same
 net over them or by ending its wires on them. The top must not route signals over the macro, and its
 own straps must keep clear of the M8 via landings that the LEF lists as obstructions.
@@ -62,8 +62,8 @@ own straps must keep clear of the M8 via landings that the LEF lists as obstruct
 The specification's static IR-drop limit of 3% of the supply a rail is the block's own, measured from
 its M8 and M9 pins at the nominal supply. The top's drop from its bumps to these pins adds to it, so the
 chip's budget must keep that part within what is left. For the analysis each 256 x 64 SRAM is taken at
-3 mW and each 256 x 128 at 5 mW. Run full-6 gave a worst static drop of 3.90% on VDD and 3.24% on VSS,
-over the limit, in the columns between the capture SRAMs (full-1 and full-4: 2.41% and 2.52%).
+3 mW and each 256 x 128 at 5 mW. Run full-9 gave a worst static drop of 1.48% on VDD (10.3 mV) and
+1.41% on VSS (9.8 mV), both at Gold generator clock buffers of the input stage near x = 122.6 um.
 
 Clock
 -----
@@ -84,22 +84,23 @@ against these figures.
      - Skew
      - Source
    * - SS
-     - 356.6
-     - 420.3
-     - 63.7
-     - clock-tree check of run full-6
+     - 302.9
+     - 371.7
+     - 68.7
+     - clock-tree check of run full-9
    * - FF
-     - 247.2
-     - 294.9
-     - 47.7
-     - clock-tree check of run full-6
+     - 215.0
+     - 277.8
+     - 62.8
+     - clock-tree check of run full-9
    * - TT
-     - 285.6
-     - 337.3
-     - 51.7
-     - clock-tree check of run full-6
+     - 246.4
+     - 308.9
+     - 62.5
+     - clock-tree check of run full-9
 
-The specification caps insertion at 350 ps and skew at 80 ps. Each Liberty model also carries the
+The specification caps insertion at 350 ps and skew at 80 ps; the slow corner's latest sink, a covariance
+register, is over the cap. Each Liberty model also carries the
 insertion at its corner as the minimum and maximum clock tree path of ``core_clk``.
 
 Ports in reset and in test
@@ -186,7 +187,7 @@ Scan
 ----
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, with 1,199 or 1,200 flops each (run
-full-6). They are stitched after placement in stripes from west to east, each going north and back
+full-9). They are stitched after placement in stripes from west to east, each going north and back
 south, so both ends are near their pins. The flops have only a QN output, so a chain with an odd count
 inverts. For a shift ``test_mode`` and ``scan_en`` are both 1: ``scan_en`` selects the scan data at
 every flop and opens every clock gate, and ``test_mode`` hands the reset to the tester. The shift clock
@@ -260,7 +261,7 @@ and times the model in a netlist of its own against the final database with its 
 setup and hold of ``s_axis_re_tdata[0]`` and ``m_axis_rpt_tready`` and the clock-to-output delay of
 ``m_axis_rpt_tdata[0]`` and ``s_axis_re_tready``, each with the other ports' delays left out and without
 uncertainty or derates, with ``core_clk`` ideal and a BUFx2_ASAP7_75t_L on the block's inputs. They must
-agree within 2 ps or 1% of the block's figure, whichever is larger. On run full-6's final database:
+agree within 2 ps or 1% of the block's figure, whichever is larger. On run full-9's final database:
 
 .. list-table::
    :header-rows: 1
@@ -271,40 +272,39 @@ agree within 2 ps or 1% of the block's figure, whichever is larger. On run full-
      - FF block
      - FF model
    * - setup ``s_axis_re_tdata[0]``
-     - -180.3
-     - -180.3
-     - -160.1
-     - -160.1
+     - -107.5
+     - -107.5
+     - -123.6
+     - -123.6
    * - hold ``s_axis_re_tdata[0]``
-     - 229.4
-     - 229.4
-     - 191.2
-     - 191.2
+     - 157.3
+     - 157.3
+     - 154.1
+     - 154.1
    * - setup ``m_axis_rpt_tready``
-     - -29.6
-     - -29.6
-     - -54.1
-     - -54.1
+     - 46.3
+     - 46.3
+     - -7.2
+     - -7.2
    * - hold ``m_axis_rpt_tready``
-     - 254.3
-     - 254.3
-     - 197.7
-     - 197.7
+     - 198.0
+     - 198.0
+     - 163.9
+     - 163.9
    * - clock to ``m_axis_rpt_tdata[0]``
-     - 492.0
-     - 488.5
-     - 325.4
-     - 320.4 (fails)
+     - 463.1
+     - 462.6
+     - 298.5
+     - 298.0
    * - clock to ``s_axis_re_tready``
-     - 635.5
-     - 634.7
-     - 406.7
-     - 406.0
+     - 573.6
+     - 573.3
+     - 364.9
+     - 364.6
 
-The model's clock-to-output delay of ``m_axis_rpt_tdata[0]`` is 5.0 ps early at FF, against 3.3 ps
-allowed. The model adds output load as if it sat on the driver, while that driver lies on a long
-extracted wire from its pin, and the wire slows further with load. The top should take 5 ps more on this
-output's delay at FF, and 3.5 ps at SS.
+Every figure agrees, the clock-to-output delays within 0.5 ps. The output port buffers sit at their pins
+(placement stage), so the output load that the model adds at the driver lies where the block has it;
+on full-6, with those buffers on a long wire from the pin, the model read 5.0 ps early at FF.
 
 ``make handoff-check-fault`` runs it on a copy whose slow model has every figure 10% high, which must
 fail. ``make signoff`` builds the views before the sign-off run and runs the check after it.
@@ -316,6 +316,8 @@ The fakeram SRAM models have one Liberty view for every corner, so SRAM timing, 
 drop that rests on it are estimates. The SDC takes 10% either way on the SRAMs to cover this. The clock
 insertion figures include the SRAM clock pins, whose load comes from the same models.
 
-The macro is not signed off. Run full-6 met setup and hold at every corner and slew, and missed static
-IR drop (3.90% on VDD, 3.24% on VSS, against 3%), clock slew at TT (63.0 ps against 60 ps on 8 clock
-pins) and clock insertion at SS (420.3 ps against 350 ps).
+The macro is not signed off. Run full-9 meets hold, slew, clock slew and static IR drop at every corner
+and mode, and misses setup at SS in the functional mode by 11.2 ps at 20 Gold generator registers of the
+input stage (TNS -114.8 ps). From the slack alone the setup checks would pass at a period of about 915 ps,
+which no run has timed. Clock insertion at SS reaches 371.7 ps against the 350 ps cap, and the register file's region
+ends 10.21 um from the lanes' cells against 5 um.

@@ -354,3 +354,15 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - 127,880
      - not counted
      - regfile_region.rst
+   * - full-9
+     - 2026-12-24
+     - ed19b1d
+     - GDS, sign-off and hand-off views (ECO with pin access before its global route); release 1.0
+     - -11.2 (final)
+     - -114.8 (final)
+     - +6.3 (final)
+     - none, 34.70%
+     - router 0 after the ECO
+     - 148,741
+     - 21,292
+     - full_run.rst

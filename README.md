@@ -6,75 +6,73 @@ elements four a cycle on a 256-bit AXI4-Stream, measures the configured beam pai
 component carriers, and reports the best pairs on a 64-bit AXI4-Stream within 300 cycles of an
 occasion's last RE. Six SRAMs hold pilot capture and beam history.
 
-The design is not signed off. On run full-6 (RTL of ed19b1d, the whole flow on the frozen outline)
-setup and hold are met at every corner with the sign-off's own extraction (+6.6 ps and +4.5 ps), slew
-is inside its limit, and DRC, LVS, equivalence and power pass. The sign-off fails on static IR drop
-(3.90% on VDD against 3%) and on clock slew at TT (63.0 ps against 60 ps at 8 clock pins). Three of
-the project's own checks also fail: clock insertion at SS (420.3 ps against 350 ps), the register-file
-region's distance to the lanes (10.21 um against 5 um), and one figure of the hand-off model check
-(5.0 ps against 3.3 ps at FF). Each miss has a row in `signoff/pending`. Release 1.0 is not made.
+The design is not signed off. On run full-9 (the whole flow on the frozen outline, RTL of ed19b1d) the
+sign-off passes every check but one: setup at SS in the `func` mode misses by 11.2 ps at 20 Gold
+generator registers of the input stage. Hold, slew, clock slew, static IR drop (1.48%), DRC, LVS,
+equivalence and power pass, and the hand-off model agrees with the block on all 12 figures. Two of the
+project's own checks also fail: clock insertion at SS (371.7 ps against 350 ps) and the register-file
+region's distance to the lanes (10.21 um against 5 um). Each miss has a row in `signoff/pending`.
+On full-9's database `make signoff` gives SIGNOFF OPEN (28 checks pass, slack open) with the clock-tree
+and register-file region checks failing, and `signoff run --release` gives SIGNOFF FAIL on slack alone
+(runs/full_run.rst, "full-9").
 
-Run full-7 (lanes region, ct-7 tree, M5 at 5.4 um; runs/full_run.rst) reached GDS but came out worse
-than full-6: setup -21.1 ps and hold -3.5 ps on its final database, clock skew 148.5 ps at SS. Its
-lanes region met the register-file region check at placement (0.06 um) but pushed the covariance sets
-apart along the south edge. full-6 stays the best routed database, and every figure below is still
-full-6's. The lanes region is out of the floorplan again; the tree stage's and the ECO's clock leaf
-splits (commits c15412d and 21a7890) are in the flow and have not yet gone through a whole run.
+![Final database of full-9 (RTL of ed19b1d), each unit's cells in their own colour by flow/scripts/unit_picture.py: input stage west, lanes and combiner around the capture SRAMs C0 to C3, register-file region dotted in the middle, history SRAMs H0 and H1 with the SINR unit, sorter, report and output east; part of the SINR unit lies in the southwest corner, and grey marks the flow's buffers and the clock tree](doc/layout.png)
 
-Run full-8 (runs/full_run.rst "full-8") took ICGx2 SLVT clock gates, the ECO's pass 0 and output
-port buffers at their pins through the whole flow (full-8b, clone of bd40959, with the ECO of 95a2b79).
-Its clock tree is the best so far: SS insertion 295.6 to 360.6 ps on the final database (full-6 up to
-420.3 ps), skew 65.0 ps. But its ECO repair pass, which read setup -22.0 ps and hold +7.1 ps on its own
-extraction, left 2,207 router markers after the router had stopped on two scan flops' SE pins without an
-access point, and was dropped; the final database, the route stage's, reads setup -27.2 ps and hold
--7.3 ps. It is not signed off, and no figure below is full-8's. The sign-off's `ir` check on full-7a's
-final database, the first routed one with the core grid's M5 at 5.4 um, reads 1.42% on VDD and 1.77% on
-VSS (`signoff run --only ir,clocks`), so the finer grid closes the supply drop; the full-6 row stays until
-a signed database carries that grid.
+## Release 1.0
 
-![Final database of full-6 (RTL of ed19b1d), each unit's cells in their own colour by flow/scripts/unit_picture.py: input stage west, lanes and combiner around the capture SRAMs C0 to C3, register-file region dotted in the middle, history SRAMs H0 and H1 with the SINR unit, sorter, report and output east; part of the SINR unit lies in the southwest corner, and grey marks the flow's buffers and the clock tree](doc/layout.png)
+Version 1.0, tag `v1.0`, on the commit that carries these notes. Its sign-off and hand-off views ran on
+a562105; the commits after it change records and documents only. It is a hand-off of an unsigned block:
+
+- the macro's views (`make handoff`: GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of both modes)
+  come from full-9's final database; the LEF and both Liberty models are committed in `macro/` and equal
+  the rebuilt ones;
+- setup at SS misses by 11.2 ps on 20 endpoints (TNS -114.8 ps); from the slack alone the block would
+  meet setup at about 915 ps, which no run has timed;
+- clock insertion at SS reaches 371.7 ps against 350 ps, which the top must balance (integration notes,
+  Clock);
+- the register file's region ends 10.21 um from the lanes' cells against 5 um.
 
 ## Targets and results
 
 Figures name the run that gave them; runs are listed in `runs/runs.rst`. Figures after synthesis are
-full-6's: `make gds` in a clone of da3ecad (global route stage of 088e026), then `signoff run
---record`, the own checks and the hand-off views on its final database with the scripts of 9231bb0.
-Function figures are from `make function` on 1f9ec6b (run fn-4), and the bench, coverage and mutant
-figures agree with full-6's sign-off run.
+full-9's: `make route` in a clone of 4bf0aaa and `make gds` after the ECO of d5835d0, then, in a clean
+clone of a562105 with that build, `make signoff` (sign-off with `--record`, own checks, hand-off views
+and their check) and `signoff run --release`. Function figures are from `make function` on 1f9ec6b (run
+fn-4), and the bench, coverage and mutant figures agree with full-9's sign-off run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| REs accepted a cycle, sustained | at least 4 | 4.000 | bench `case=workload`, fn-4 |
-| report latency, worst report (24 pairs) | at most 300 cycles | 125 cycles | bench `case=workload`, fn-4 |
-| bench runs on the RTL | all pass | 14 of 14 items | full-6 sign-off |
-| bench runs on the synthesized and final netlists | all pass | 22 of 22 | full-6 sign-off (gatesim) |
-| line and branch coverage | at least 90% | 100% lines, 99.5% branches | fn-4 |
-| mutants, all modules and control logic | at least 85% | 96.7% all, 95% control; survivors 9 (history forwarding, unreachable by the report order) and 108 (combiner, proved equivalent by `make combiner-mutant`) | fn-4; same survivors in full-6 sign-off |
-| control outputs known after reset (Icarus, four-state) | no X or Z | passed | full-6 own checks |
-| scan shift through every chain, final netlist | all chains | 16 of 16, 1,199 to 1,200 flops | full-6 own checks |
-| SLVT share | at most 35% | 5.85% | full-6 own checks |
-| register-file ports at SS (first deliverable) | met | stream 0 entry read +111.5 ps, stream 1 entry read +125.1 ps, report read +94.7 ps, sum writes +42.3 and +31.8 ps | full-6 own checks |
-| register file in one region beside the lanes (second deliverable) | yes, within 5 um | every cell inside; the lanes' cells end 10.21 um from the region (missed; full-4 2.00 um) | full-6 own checks |
-| cells at synthesis | about 50,000 estimated; planned size by unit in the specification (Size) | 117,063 | full-6 synthesis |
-| outline | 1.5:1, die 42,900 to 42,925 um2 | core 250.992 x 167.400 um, die 253.152 x 169.560 um (42,924.5 um2), 52.9% | full-6 floorplan |
-| setup slack at SS after placement | within 45 ps of the period | +4.5 ps | full-6 placement |
-| setup and hold after the clock tree | met | setup at SS +12.0 ps, hold at FF -31.1 ps (scan inputs; mended at global route) | full-6 tree stage |
-| clock insertion, every sink | at most 350 ps at every corner | SS 420.3 ps (missed), FF 294.9 ps, TT 337.3 ps | full-6 own checks |
-| clock skew | at most 80 ps | SS 63.7 ps, FF 47.7 ps, TT 51.7 ps | full-6 own checks |
-| global routing overflow | none | none, 34.45% of tracks | full-6 |
-| detailed routing | no violation | router 0 after the ECO | full-6 |
-| setup at SS, flow's extraction | met | +6.6 ps | full-6 final stage |
-| hold at FF, flow's extraction | met | +4.5 ps | full-6 final stage |
-| setup and hold, sign-off | met at every corner and mode | passed; setup +6.6 ps, hold +4.5 ps, as the flow's final stage read them | full-6 sign-off |
-| slew | at most 320 ps | passed | full-6 sign-off |
-| DRC | clean | passed | full-6 sign-off |
-| LVS, equivalence with synthesis and RTL | pass | pass | full-6 sign-off |
-| IR drop, static | at most 3% | VDD 3.90%, VSS 3.24% (missed), in the columns between the capture SRAMs | full-6 sign-off |
-| power at TT | recorded, goals checked | 106.44 mW; goals passed | full-6 sign-off |
-| clock slew | at most 60 ps | 63.0 ps at TT on 8 of 19,189 clock pins (missed); SS and FF pass | full-6 sign-off |
-| hand-off views (LEF, Liberty SS and FF) | rebuilt equal to the committed ones | equal | full-6 sign-off (rebuilt, on the committed views) |
-| hand-off model against the block, SS and FF | within 2 ps or 1% | 11 of 12 figures; clock to `m_axis_rpt_tdata[0]` at FF 5.0 ps early against 3.3 ps (missed) | full-6 handoff-check |
-| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; ir and clocks fail, and slack, electrical and rebuilt failed only on stale pending rows. With the pending list of a1a58de, slack, electrical and rebuilt pass and ir and clocks stand open (`--only` on the same database), so the whole run would read SIGNOFF OPEN | full-6 |
+| REs accepted a cycle, sustained | at least 4 | 4.000 | bench `case=workload`, fn-4 and full-9 sign-off |
+| report latency, worst report (24 pairs) | at most 300 cycles | 125 cycles | bench `case=workload`, fn-4 and full-9 sign-off |
+| bench runs on the RTL | all pass | 14 of 14 items | full-9 sign-off |
+| bench runs on the synthesized and final netlists | all pass | 22 of 22 | full-9 sign-off (gatesim) |
+| line and branch coverage | at least 90% | 100% lines, 99.5% branches | full-9 sign-off |
+| mutants, all modules and control logic | at least 85% | 96.7% all, 95% control; survivors 9 (history forwarding, unreachable by the report order) and 108 (combiner, proved equivalent by `make combiner-mutant`) | full-9 sign-off |
+| control outputs known after reset (Icarus, four-state) | no X or Z | passed | full-9 own checks |
+| scan shift through every chain, final netlist | all chains | 16 of 16, 1,199 to 1,200 flops | full-9 own checks |
+| SLVT share | at most 35% | 4.92% | full-9 own checks |
+| register-file ports at SS (first deliverable) | met | stream 0 entry read +79.7 ps, stream 1 entry read +76.8 ps, report read +98.9 ps, sum writes +37.6 and +16.4 ps | full-9 own checks |
+| register file in one region beside the lanes (second deliverable) | yes, within 5 um | every cell inside; the lanes' cells end 10.21 um from the region (missed; full-4 2.00 um; rr-3a to rr-3c met it at placement) | full-9 own checks |
+| cells at synthesis | about 50,000 estimated; planned size by unit in the specification (Size) | 117,063 | full-9 synthesis |
+| outline | 1.5:1, die 42,900 to 42,925 um2 | core 250.992 x 167.400 um, die 253.152 x 169.560 um (42,924.5 um2), 52.9% | full-9 floorplan |
+| setup slack at SS after placement | within 45 ps of the period | +4.5 ps | full-9 placement |
+| setup and hold after the clock tree | met | setup at SS +9.7 ps, hold at FF -41.7 ps (mended at global route) | full-9 tree stage |
+| clock insertion, every sink | at most 350 ps at every corner | SS 371.7 ps (missed), FF 277.8 ps, TT 308.9 ps | full-9 own checks |
+| clock skew | at most 80 ps | SS 68.7 ps, FF 62.8 ps, TT 62.5 ps | full-9 own checks |
+| global routing overflow | none | none, 34.70% of tracks | full-9 |
+| detailed routing | no violation | router 0 after the ECO | full-9 |
+| setup at SS, flow's extraction | met | -11.2 ps (missed) | full-9 final stage |
+| hold at FF, flow's extraction | met | +6.3 ps | full-9 final stage |
+| setup and hold, sign-off | met at every corner and mode | setup at SS in `func` -11.2 ps at 20 endpoints (missed); TT +115.3 ps, FF +169.8 ps; hold +6.3 ps at FF | full-9 sign-off |
+| slew | at most 320 ps | passed, worst 281 ps at SS | full-9 sign-off |
+| DRC | clean | passed | full-9 sign-off |
+| LVS, equivalence with synthesis and RTL | pass | pass | full-9 sign-off |
+| IR drop, static | at most 3% | VDD 1.48%, VSS 1.41% | full-9 sign-off |
+| power at TT | recorded, goals checked | 100.8 mW; goals passed | full-9 sign-off |
+| clock slew | at most 60 ps | 47.3 ps at TT | full-9 sign-off |
+| hand-off views (LEF, Liberty SS and FF) | rebuilt equal to the committed ones | equal | full-9 sign-off (rebuilt) |
+| hand-off model against the block, SS and FF | within 2 ps or 1% | 12 of 12 figures, worst -0.5 ps | full-9 handoff-check |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, slack open (`make signoff`); SIGNOFF FAIL on slack with `--release` | full-9 |
 
 ## Status
 
@@ -91,49 +89,36 @@ Closed:
   on the synthesized and stitched netlists (`make gatesim-test-mode`, runs/test_mode_gates.rst);
 - constraints for the `func` and `shift` modes; the flow through global placement, the floorplan check,
   the four-state check and the early sign-off run in CI;
-- the whole flow to GDS on the frozen outline, with setup, hold and slew met after routing (full-6);
-  the ECO runs as passes on their own extraction (`flow/scripts/eco.sh`), and full-6 kept its first pass;
+- the whole flow to GDS on the frozen outline, with hold, slew, clock slew and static IR drop met after
+  routing (full-9); the ECO runs as passes on their own extraction (`flow/scripts/eco.sh`);
 - the register file's read and write ports at SS, all with positive slack (first deliverable);
 - the hand-off views, built by `make handoff` from the final database, with the LEF and both Liberty
-  models committed in `macro/` and equal to the rebuilt ones.
+  models committed in `macro/`, equal to the rebuilt ones and in agreement with the block on all 12
+  figures of `make handoff-check`.
 
-Open (each stands in `signoff/pending` with its figure):
-- Static IR drop: 3.90% on VDD and 3.24% on VSS against 3% (full-6). Every drop over 20 mV lies in the
-  columns between the capture SRAMs (x 80 to 120 um). The macro halos cut the core grid's M5 stripes
-  there, so those rows reach a stripe at one end only and carry their current up to 10.7 um along the
-  M1 and M2 rails. full-4 passed at 2.41% and 2.52%. The grid now runs M5 at 5.4 um instead of 10.8 um,
-  which cut the worst drop of `analyze_power_grid` on full-6's placement to 40% of the old grid's on
-  VDD and 35% on VSS (default activity, so only the ratio counts); no run has routed or signed off
-  that grid yet.
-- Clock slew at TT: 63.0 ps against 60 ps on 8 clock pins, worst `u_sinr.covariance_scaled[26]`. Its
-  leaf buffer drives 14 sinks spread over 39 um from the east end of the group. The tree stage now splits
-  leaves over 50 ps at SS, and an ECO pass 0 splits those over 55 ps on the routed extraction; on
-  full-6's route database that pass took the clock pins over 55 ps at SS from 21 to 0 with no router
-  violation, and left hold at -9.0 ps for the repair passes. On full-8b's final database (ICGx2 SLVT
-  gates, pass 0 found no leaf to split) the sign-off's clock slew passes in both modes, and its supply
-  drop reads 1.48% and 1.40% (`--only ir,clocks`); the rows stay for full-6 until a signed database
-  carries both.
-- Clock insertion at SS: 420.3 ps against 350 ps on full-6's final database (skew 63.7 ps passes; FF
-  and TT pass). The latest sinks sit three to four buffer levels below ICGx1 clock gates, which a gate
-  tree clustered across half the core reaches. On full-6's placement, clustering the gates by twelve
-  within 60 um and balancing on legalized positions brings the tree stage to 323.5 to 356.7 ps (run
-  ct-7 in runs/clock_tree.rst), still 6.7 ps over. The tree stage now does so (bd85ca5). ICGx2 SLVT clock
-  gates in place of the ICGx1 LVT ones that synthesis maps brought the same tree stage to 311.9 to 346.2
-  ps (ct-10); moving late gates a level up made it worse (ct-9, 365.6 ps). With the ICGx2 SLVT gates in
-  the flow, full-8b's final database reads 295.6 to 360.6 ps at SS, 10.6 ps over, on a database that
-  misses setup (-27.2 ps).
+Open (each miss stands in `signoff/pending` with its figure):
+- Setup at SS in `func`: -11.2 ps at 20 Gold generator registers of `u_input.u_decoder` (TNS -114.8
+  ps). The worst path runs from `u_input.beat_user[0]`, clocked at 348.4 ps under the input stage's
+  gate, to `g_entry[10].u_gold.x1[30]`, clocked at 288.6 ps under its own gate, through a BUFx24 and a
+  BUFx10 that drive 65 loads each. The ECO sizes and swaps thresholds but does not rebuffer, and a
+  second pass, which reroutes the whole design, came out at -27.7 ps and was dropped.
+- Clock insertion at SS: 371.7 ps against 350 ps (skew 68.7 ps, FF and TT pass). The latest sink is a
+  covariance register; the covariance sets lie on both sides of the register-file band, so their gated
+  leaves run long. Four tree attempts (runs/clock_tree.rst) took it down from full-6's 420.3 ps. rr-3a,
+  with the covariance sets in a region of their own, gave 301.2 to 326.6 ps at its tree stage, but that
+  floorplan moved other units (runs/regfile_region.rst).
 - Register-file region beside the lanes (second deliverable): the lanes' cells end 10.21 um from the
-  region against 5 um. Placement put the lanes without a guide toward the band. A lanes region against
-  the band (full-7) met the check at 0.06 um but displaced the covariance sets and broke the clock tree;
-  a guide for the lanes needs a place of its own for the covariance sets.
-- Hand-off model: clock to `m_axis_rpt_tdata[0]` at FF reads 5.0 ps early against the 3.3 ps that the
-  check allows. The model adds output load as if it sat on the driver, which lies on a long extracted
-  wire from its pin. With the output port buffers placed at their pins (6556cc0), full-8b's views agree
-  on all 12 figures (that one -0.5 ps); the committed views stay full-6's.
-- About 20,400 repair cells, most of them hold buffers, were added after placement; the worst hold
-  endpoints were scan inputs, where a chain joins flops of differently balanced branches. The chains
-  are ordered by position alone.
-- The sign-off's RTL comparison rests 157 of 58,448 compare points on 20,000 random cycles rather than
+  region against 5 um. Three attempts (full-7a, full-8a, rr-3a to rr-3c, runs/regfile_region.rst) met
+  the distance at placement and each cost timing, the tree or legalization elsewhere. The last, rr-3c
+  (combiner, covariance and lanes regions in the band between the capture SRAMs), read -1.3 ps at
+  placement and stopped at the tree stage when two hold buffers found no site.
+- The ECO's detailed route, with `pin_access` called before its incremental global route, routes the
+  whole design again on its guides (about 40 minutes a pass) rather than only the nets that the pass
+  changed; it no longer stops on DRT-1231, but each pass redraws every wire.
+- About 23,000 repair cells, most of them hold buffers, were added after placement; the worst hold
+  endpoints at the tree stage were scan inputs, where a chain joins flops of differently balanced
+  branches. The chains are ordered by position alone.
+- The sign-off's RTL comparison rests 156 of 58,448 compare points on 20,000 random cycles rather than
   a proof (`u_capture.drain_left` among them), and compares with `scan_en` and `test_mode` at 0 only.
 - The history wrapper's posted-write forwarding is unreachable by the report order that the
   specification fixes, so mutant 9 survives; the forwarding stays.
