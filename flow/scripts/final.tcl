@@ -1,6 +1,6 @@
 set platform $::env(FLOW_PLATFORM)
 set build $::env(FLOW_BUILD)
-read_db $build/eco.odb
+read_db $build/swap.odb
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/latency.tcl
 source [file dirname [info script]]/spef.tcl
