@@ -17,7 +17,8 @@ FLOW_SETUP_MARGIN ?= 40
 FLOW_ECO_PASSES ?= 3
 # After the ECO, cells on paths within this margin of the period take their SLVT flavour in place, with no
 # routing (swap stage). On full-9's ECO database, 15 ps took setup at SS from -11.2 to +15.1 ps with 55
-# swaps, and 20 ps to +20.2 ps with 172, hold unchanged at both corners.
+# swaps, and 20 ps to +20.2 ps with 172, hold unchanged at both corners (figures of sessions in which the
+# resizer had taken the wires off the swapped cells' nets; see swap.tcl).
 FLOW_SWAP_MARGIN ?= 20
 # Clock leaf nets whose slowest sink reads more than this slew at SS on the flow's extraction are split in each
 # ECO pass. On full-6's final database the flow's SS figure was 64.8 ps where the sign-off read 63.0 ps at TT,
@@ -195,29 +196,32 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.sha
 	  FLOW_CLOCK_SLEW_LIMIT=$(FLOW_CLOCK_SLEW_LIMIT) flow/scripts/eco.sh)
 	@cat $(FLOW_BUILD)/reports/eco.txt
 
-# threshold swaps in place on the ECO's database, routing nothing
+# threshold swaps in place on the ECO's database, routing nothing: one session chooses them, another makes them
 $(FLOW_BUILD)/swap.sha: flow-force $(FLOW_BUILD)/eco.odb
-	$(call flow_hash,$(FLOW_BUILD)/eco.odb flow/scripts/swap.tcl flow/scripts/footprint.tcl flow/scripts/spef.tcl \
-	  $(flow_timing_inputs),FLOW_SWAP_MARGIN=$(FLOW_SWAP_MARGIN) FLOW_HOLD_MARGIN=$(FLOW_HOLD_MARGIN) \
+	$(call flow_hash,$(FLOW_BUILD)/eco.odb flow/scripts/swap.tcl flow/scripts/swap_apply.tcl flow/scripts/footprint.tcl \
+	  flow/scripts/spef.tcl $(flow_timing_inputs),FLOW_SWAP_MARGIN=$(FLOW_SWAP_MARGIN) FLOW_HOLD_MARGIN=$(FLOW_HOLD_MARGIN) \
 	  FLOW_LAYER_ADJUSTMENT="$(FLOW_LAYER_ADJUSTMENT)" FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW_BUILD)/swap.odb: $(FLOW_BUILD)/swap.sha
 	$(call flow_run,swap,$(flow_env) FLOW_SWAP_MARGIN=$(FLOW_SWAP_MARGIN) $(flow_openroad) flow/scripts/swap.tcl)
+	$(call flow_run,swap_apply,$(flow_env) $(flow_openroad) flow/scripts/swap_apply.tcl)
 	@head -n 4 $(FLOW_BUILD)/reports/swap.txt
 
-# The swap stage's own check on a swap to a wider master, which must refuse it and write no database.
-swap-fault: $(FLOW_BUILD)/eco.odb
+# The swap stage's own check on two bad inputs, a swap to a wider master and a net whose wires were taken off:
+# each must be refused, and no database written.
+swap-fault: $(FLOW_BUILD)/swap.odb
 	@mkdir -p $(FLOW_BUILD)/swap_fault/reports $(FLOW_BUILD)/swap_fault/logs
-	@ln -sfn $(abspath $(FLOW_BUILD))/eco.odb $(FLOW_BUILD)/swap_fault/eco.odb
-	@ln -sfn $(abspath $(FLOW_BUILD))/lib $(FLOW_BUILD)/swap_fault/lib
-	@rm -f $(FLOW_BUILD)/swap_fault/swap.odb
-	@if $(flow_env) FLOW_BUILD=$(FLOW_BUILD)/swap_fault FLOW_SWAP_MARGIN=$(FLOW_SWAP_MARGIN) FLOW_SWAP_FAULT=1 \
-	    $(flow_openroad) flow/scripts/swap.tcl > $(FLOW_BUILD)/swap_fault/logs/swap.log 2>&1; then \
-	  echo "the swap stage passed a swap to another footprint"; exit 1; \
-	fi
-	@grep -A 3 "^SWAP REFUSED" $(FLOW_BUILD)/swap_fault/logs/swap.log
-	@test ! -e $(FLOW_BUILD)/swap_fault/swap.odb
-	@echo "the swap stage refused a swap to another footprint, as it must"
+	@for file in eco.odb lib swap.spef swap_list.txt; do ln -sfn $(abspath $(FLOW_BUILD))/$$file $(FLOW_BUILD)/swap_fault/$$file; done
+	@for fault in footprint wire; do \
+	  rm -f $(FLOW_BUILD)/swap_fault/swap.odb; \
+	  if $(flow_env) FLOW_BUILD=$(FLOW_BUILD)/swap_fault FLOW_SWAP_FAULT=$$fault \
+	      $(flow_openroad) flow/scripts/swap_apply.tcl > $(FLOW_BUILD)/swap_fault/logs/swap_$$fault.log 2>&1; then \
+	    echo "the swap stage passed the $$fault fault"; exit 1; \
+	  fi; \
+	  grep -A 1 "^SWAP REFUSED" $(FLOW_BUILD)/swap_fault/logs/swap_$$fault.log || exit 1; \
+	  test ! -e $(FLOW_BUILD)/swap_fault/swap.odb || exit 1; \
+	  echo "the swap stage refused the $$fault fault, as it must"; \
+	done
 
 $(FLOW_BUILD)/final.sha: flow-force $(FLOW_BUILD)/swap.odb
 	$(call flow_hash,$(FLOW_BUILD)/swap.odb flow/scripts/final.tcl flow/scripts/latency.tcl flow/scripts/spef.tcl $(flow_timing_inputs))
