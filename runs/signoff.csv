@@ -9,8 +9,8 @@ sharpbill_bre,exceptions,8
 sharpbill_bre,hold_slack_ns,0.00633
 sharpbill_bre,max_delays_ns,10.904
 sharpbill_bre,period_ns,0.904
-sharpbill_bre,power_mw,100.801
-sharpbill_bre,setup_slack_ns,-0.011153
+sharpbill_bre,power_mw,100.804
+sharpbill_bre,setup_slack_ns,0.019583
 sharpbill_bre,synth_cells,117057
 sharpbill_bre,timed_endpoints,78085
 sharpbill_bre,wire_length_um,1.02331e+06
