@@ -62,7 +62,7 @@ own straps must keep clear of the M8 via landings that the LEF lists as obstruct
 The specification's static IR-drop limit of 3% of the supply a rail is the block's own, measured from
 its M8 and M9 pins at the nominal supply. The top's drop from its bumps to these pins adds to it, so the
 chip's budget must keep that part within what is left. For the analysis each 256 x 64 SRAM is taken at
-3 mW and each 256 x 128 at 5 mW. Run full-9 gave a worst static drop of 1.48% on VDD (10.3 mV) and
+3 mW and each 256 x 128 at 5 mW. Run full-9s gave a worst static drop of 1.48% on VDD (10.3 mV) and
 1.41% on VSS (9.8 mV), both at Gold generator clock buffers of the input stage near x = 122.6 um.
 
 Clock
@@ -87,17 +87,17 @@ against these figures.
      - 302.9
      - 371.7
      - 68.7
-     - clock-tree check of run full-9
+     - clock-tree check of run full-9s
    * - FF
      - 215.0
      - 277.8
      - 62.8
-     - clock-tree check of run full-9
+     - clock-tree check of run full-9s
    * - TT
      - 246.4
      - 308.9
      - 62.5
-     - clock-tree check of run full-9
+     - clock-tree check of run full-9s
 
 The specification caps insertion at 350 ps and skew at 80 ps; the slow corner's latest sink, a covariance
 register, is over the cap. Each Liberty model also carries the
@@ -187,7 +187,7 @@ Scan
 ----
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, with 1,199 or 1,200 flops each (run
-full-9). They are stitched after placement in stripes from west to east, each going north and back
+full-9s). They are stitched after placement in stripes from west to east, each going north and back
 south, so both ends are near their pins. The flops have only a QN output, so a chain with an odd count
 inverts. For a shift ``test_mode`` and ``scan_en`` are both 1: ``scan_en`` selects the scan data at
 every flop and opens every clock gate, and ``test_mode`` hands the reset to the tester. The shift clock
@@ -261,7 +261,7 @@ and times the model in a netlist of its own against the final database with its 
 setup and hold of ``s_axis_re_tdata[0]`` and ``m_axis_rpt_tready`` and the clock-to-output delay of
 ``m_axis_rpt_tdata[0]`` and ``s_axis_re_tready``, each with the other ports' delays left out and without
 uncertainty or derates, with ``core_clk`` ideal and a BUFx2_ASAP7_75t_L on the block's inputs. They must
-agree within 2 ps or 1% of the block's figure, whichever is larger. On run full-9's final database:
+agree within 2 ps or 1% of the block's figure, whichever is larger. On run full-9s's final database:
 
 .. list-table::
    :header-rows: 1
@@ -282,10 +282,10 @@ agree within 2 ps or 1% of the block's figure, whichever is larger. On run full-
      - 154.1
      - 154.1
    * - setup ``m_axis_rpt_tready``
-     - 46.3
-     - 46.3
-     - -7.2
-     - -7.2
+     - 37.3
+     - 37.3
+     - -11.7
+     - -11.7
    * - hold ``m_axis_rpt_tready``
      - 198.0
      - 198.0
@@ -316,8 +316,7 @@ The fakeram SRAM models have one Liberty view for every corner, so SRAM timing, 
 drop that rests on it are estimates. The SDC takes 10% either way on the SRAMs to cover this. The clock
 insertion figures include the SRAM clock pins, whose load comes from the same models.
 
-The macro is not signed off. Run full-9 meets hold, slew, clock slew and static IR drop at every corner
-and mode, and misses setup at SS in the functional mode by 11.2 ps at 20 Gold generator registers of the
-input stage (TNS -114.8 ps). From the slack alone the setup checks would pass at a period of about 915 ps,
-which no run has timed. Clock insertion at SS reaches 371.7 ps against the 350 ps cap, and the register file's region
-ends 10.21 um from the lanes' cells against 5 um.
+The sign-off command signs the macro off on run full-9s: setup, hold, slew, clock slew, static IR drop,
+DRC, LVS and equivalence pass in both modes at SS, TT and FF, with setup at SS +19.6 ps and hold at FF
++6.3 ps. Two of the specification's own targets are missed: clock insertion at SS reaches 371.7 ps
+against the 350 ps cap, and the register file's region ends 10.21 um from the lanes' cells against 5 um.

@@ -16,9 +16,9 @@ FLOW_HOLD_MARGIN ?= 10
 FLOW_SETUP_MARGIN ?= 40
 FLOW_ECO_PASSES ?= 3
 # After the ECO, cells on paths within this margin of the period take their SLVT flavour in place, with no
-# routing (swap stage). On full-9's ECO database, 15 ps took setup at SS from -11.2 to +15.1 ps with 55
-# swaps, and 20 ps to +20.2 ps with 172, hold unchanged at both corners (figures of sessions in which the
-# resizer had taken the wires off the swapped cells' nets; see swap.tcl).
+# routing (swap stage). On full-9's ECO database, a trial at 15 ps took setup at SS from -11.2 to +15.1 ps
+# with 55 swaps; at 20 ps the stage made 172 swaps and read +20.2 ps, and the sign-off +19.6 ps (full-9s),
+# hold unchanged at both corners.
 FLOW_SWAP_MARGIN ?= 20
 # Clock leaf nets whose slowest sink reads more than this slew at SS on the flow's extraction are split in each
 # ECO pass. On full-6's final database the flow's SS figure was 64.8 ps where the sign-off read 63.0 ps at TT,

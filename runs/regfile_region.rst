@@ -104,3 +104,23 @@ south of the band are 5.8 um wide beside C1 and C3, and the northern one is 73.0
 every other region, which makes it the likely place. Widening those strips, and the hold figure at the
 input ports, are the next steps; until a whole run carries such a floorplan the check stays in the
 pending list with full-9's figure.
+
+rr-4: wider lanes strips beside C1 and C3
+-----------------------------------------
+
+rr-3c's floorplan with one change: the register file's region begins at x = 131.00 um instead of the
+column's 127.71 um, and the lanes region reaches it, so that its strips beside C1 and C3 are 9.1 um wide
+instead of 5.8 (clone of d5835d0 with the floorplan script changed and not committed; synthesis of full-9
+reused by its hash; eight threads for the tree stage). A first start of global placement at four threads
+and a second at eight wrote the same database (the stitch stage's hash of it did not change), so the
+placer's result does not depend on the thread count.
+
+The 3.3 um shift moved the east units: setup at placement read -91.4 ps (TNS -27,650.6 ps, 127,807
+cells), worst from ``u_report.walk_entry[1]`` through the input stage's selection logic, 108 ps of it on one
+long wire, back to ``u_report.issue_pair[23]``. The tree stage's setup repair ended at -109.3 ps, its hold
+repair added 10,600 buffers and ended at -57.7 ps (``u_input.u_config.g_carrier[4].control_value[50]``, a
+scan input), and legalization stopped as in rr-3c, on two other hold buffers (``hold47066``,
+``hold47126``, DPL-0036). So the narrow strips were not the cause, and the cause was not found: the tree
+stage writes no database when legalization fails, and the two buffers' places were not read. Reading them
+needs a tree stage that saves its database ahead of legalization. rr-4 is the fourth attempt at the region;
+the check stays in the pending list.

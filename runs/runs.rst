@@ -366,3 +366,27 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - 148,741
      - 21,292
      - full_run.rst
+   * - rr-4
+     - 2026-12-24
+     - ed19b1d
+     - tree stage stopped on DPL-0036 (rr-3c with the register file's region 3.3 um further east)
+     - -91.4 (placement)
+     - -27,650.6 (placement)
+     - -13.1 (placement, ideal clocks)
+     - n/a
+     - n/a
+     - 127,807
+     - not counted
+     - regfile_region.rst
+   * - full-9s
+     - 2026-12-24
+     - ed19b1d
+     - full-9's ECO database, swap stage (172 threshold swaps in place), GDS, sign-off and hand-off views; SIGNOFF PASS
+     - +20.2 (final); +19.6 (sign-off)
+     - 0.0 (final)
+     - +6.3 (final and sign-off)
+     - none, 34.70% (full-9)
+     - router 0 (full-9's ECO); sign-off drc passed
+     - 148,741
+     - 21,292
+     - full_run.rst

@@ -6,22 +6,35 @@ elements four a cycle on a 256-bit AXI4-Stream, measures the configured beam pai
 component carriers, and reports the best pairs on a 64-bit AXI4-Stream within 300 cycles of an
 occasion's last RE. Six SRAMs hold pilot capture and beam history.
 
-The design is not signed off. On run full-9 (the whole flow on the frozen outline, RTL of ed19b1d) the
-sign-off passes every check but one: setup at SS in the `func` mode misses by 11.2 ps at 20 Gold
-generator registers of the input stage. Hold, slew, clock slew, static IR drop (1.48%), DRC, LVS,
-equivalence and power pass, and the hand-off model agrees with the block on all 12 figures. Two of the
-project's own checks also fail: clock insertion at SS (371.7 ps against 350 ps) and the register-file
-region's distance to the lanes (10.21 um against 5 um). Each miss has a row in `signoff/pending`.
-On full-9's database `make signoff` gives SIGNOFF OPEN (28 checks pass, slack open) with the clock-tree
-and register-file region checks failing, and `signoff run --release` gives SIGNOFF FAIL on slack alone
-(runs/full_run.rst, "full-9").
+The sign-off command passes. On run full-9s (full-9's routed database, RTL of ed19b1d, with the swap
+stage's 172 threshold swaps in place after the ECO) `signoff run` gives SIGNOFF PASS in both modes at
+SS, TT and FF: 29 checks pass, setup at SS +19.6 ps, hold at FF +6.3 ps, static IR drop 1.48%, clock
+slew 47.3 ps, DRC, LVS and equivalence clean, and `signoff run --release` gives SIGNOFF PASS too
+(runs/full_run.rst, "full-9s"). Two of the project's own checks still fail, and with them `make
+signoff`: clock insertion at SS (371.7 ps against 350 ps) and the register-file region's distance to
+the lanes (10.21 um against 5 um). Both stand in `signoff/pending` after four attempts each.
 
-![Final database of full-9 (RTL of ed19b1d), each unit's cells in their own colour by flow/scripts/unit_picture.py: input stage west, lanes and combiner around the capture SRAMs C0 to C3, register-file region dotted in the middle, history SRAMs H0 and H1 with the SINR unit, sorter, report and output east; part of the SINR unit lies in the southwest corner, and grey marks the flow's buffers and the clock tree](doc/layout.png)
+![Final database of full-9 (RTL of ed19b1d; full-9s has the same cells and wires, with 172 of them in their SLVT flavour), each unit's cells in their own colour by flow/scripts/unit_picture.py: input stage west, lanes and combiner around the capture SRAMs C0 to C3, register-file region dotted in the middle, history SRAMs H0 and H1 with the SINR unit, sorter, report and output east; part of the SINR unit lies in the southwest corner, and grey marks the flow's buffers and the clock tree](doc/layout.png)
+
+## Release 1.1
+
+Version 1.1, tag `v1.1`, on the commit that carries these notes. Its sign-off run with `--record`, own
+checks and hand-off views ran in a clean clone of d7fb1ae and its `--release` run in a clean clone of
+cfca5ad (which adds the record's `runs/signoff.csv`); the commits after them change records and
+documents only. It is a hand-off of a block that the sign-off command signs off, with two of the
+specification's own targets missed:
+
+- the macro's views (`make handoff`) come from full-9s's final database; the LEF and both Liberty models
+  are committed in `macro/` and equal the rebuilt ones, and the model agrees with the block on all 12
+  figures of `make handoff-check`;
+- clock insertion at SS reaches 371.7 ps against 350 ps, which the top must balance (integration notes,
+  Clock);
+- the register file's region ends 10.21 um from the lanes' cells against 5 um.
 
 ## Release 1.0
 
-Version 1.0, tag `v1.0`, on the commit that carries these notes. Its sign-off and hand-off views ran on
-a562105; the commits after it change records and documents only. It is a hand-off of an unsigned block:
+Version 1.0, tag `v1.0` on e071fb9. Its sign-off and hand-off views ran on a562105. It was a hand-off of
+an unsigned block:
 
 - the macro's views (`make handoff`: GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of both modes)
   come from full-9's final database; the LEF and both Liberty models are committed in `macro/` and equal
@@ -35,44 +48,46 @@ a562105; the commits after it change records and documents only. It is a hand-of
 ## Targets and results
 
 Figures name the run that gave them; runs are listed in `runs/runs.rst`. Figures after synthesis are
-full-9's: `make route` in a clone of 4bf0aaa and `make gds` after the ECO of d5835d0, then, in a clean
-clone of a562105 with that build, `make signoff` (sign-off with `--record`, own checks, hand-off views
-and their check) and `signoff run --release`. Function figures are from `make function` on 1f9ec6b (run
-fn-4), and the bench, coverage and mutant figures agree with full-9's sign-off run.
+full-9s's: full-9's `make route` in a clone of 4bf0aaa and its ECO of d5835d0, then the swap stage of
+5e19695 and `make gds` in a clean clone with a copy of that build, then `make signoff` (sign-off with
+`--record`, own checks, hand-off views and their check) in the same clone at d7fb1ae and `signoff run
+--release` in a clean clone of cfca5ad. Stages up to the ECO are full-9's, which full-9s reuses by
+their hashes. Function figures are from `make function` on 1f9ec6b (run fn-4), and the bench, coverage
+and mutant figures agree with full-9s's sign-off run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| REs accepted a cycle, sustained | at least 4 | 4.000 | bench `case=workload`, fn-4 and full-9 sign-off |
-| report latency, worst report (24 pairs) | at most 300 cycles | 125 cycles | bench `case=workload`, fn-4 and full-9 sign-off |
-| bench runs on the RTL | all pass | 14 of 14 items | full-9 sign-off |
-| bench runs on the synthesized and final netlists | all pass | 22 of 22 | full-9 sign-off (gatesim) |
-| line and branch coverage | at least 90% | 100% lines, 99.5% branches | full-9 sign-off |
-| mutants, all modules and control logic | at least 85% | 96.7% all, 95% control; survivors 9 (history forwarding, unreachable by the report order) and 108 (combiner, proved equivalent by `make combiner-mutant`) | full-9 sign-off |
-| control outputs known after reset (Icarus, four-state) | no X or Z | passed | full-9 own checks |
-| scan shift through every chain, final netlist | all chains | 16 of 16, 1,199 to 1,200 flops | full-9 own checks |
-| SLVT share | at most 35% | 4.92% | full-9 own checks |
-| register-file ports at SS (first deliverable) | met | stream 0 entry read +79.7 ps, stream 1 entry read +76.8 ps, report read +98.9 ps, sum writes +37.6 and +16.4 ps | full-9 own checks |
-| register file in one region beside the lanes (second deliverable) | yes, within 5 um | every cell inside; the lanes' cells end 10.21 um from the region (missed; full-4 2.00 um; rr-3a to rr-3c met it at placement) | full-9 own checks |
+| REs accepted a cycle, sustained | at least 4 | 4.000 | bench `case=workload`, fn-4 and full-9s sign-off |
+| report latency, worst report (24 pairs) | at most 300 cycles | 125 cycles | bench `case=workload`, fn-4 and full-9s sign-off |
+| bench runs on the RTL | all pass | 14 of 14 items | full-9s sign-off |
+| bench runs on the synthesized and final netlists | all pass | 22 of 22 | full-9s sign-off (gatesim) |
+| line and branch coverage | at least 90% | 100% lines, 99.5% branches | full-9s sign-off |
+| mutants, all modules and control logic | at least 85% | 96.7% all, 95% control; survivors 9 (history forwarding, unreachable by the report order) and 108 (combiner, proved equivalent by `make combiner-mutant`) | full-9s sign-off |
+| control outputs known after reset (Icarus, four-state) | no X or Z | passed | full-9s own checks |
+| scan shift through every chain, final netlist | all chains | 16 of 16, 1,199 to 1,200 flops | full-9s own checks |
+| SLVT share | at most 35% | 5.04% | full-9s own checks |
+| register-file ports at SS (first deliverable) | met | stream 0 entry read +79.7 ps, stream 1 entry read +76.8 ps, report read +98.9 ps, sum writes +37.6 and +20.3 ps | full-9s own checks |
+| register file in one region beside the lanes (second deliverable) | yes, within 5 um | every cell inside; the lanes' cells end 10.21 um from the region (missed; full-4 2.00 um; rr-3a to rr-3c and rr-4 met it at placement) | full-9s own checks |
 | cells at synthesis | about 50,000 estimated; planned size by unit in the specification (Size) | 117,063 | full-9 synthesis |
 | outline | 1.5:1, die 42,900 to 42,925 um2 | core 250.992 x 167.400 um, die 253.152 x 169.560 um (42,924.5 um2), 52.9% | full-9 floorplan |
 | setup slack at SS after placement | within 45 ps of the period | +4.5 ps | full-9 placement |
 | setup and hold after the clock tree | met | setup at SS +9.7 ps, hold at FF -41.7 ps (mended at global route) | full-9 tree stage |
-| clock insertion, every sink | at most 350 ps at every corner | SS 371.7 ps (missed), FF 277.8 ps, TT 308.9 ps | full-9 own checks |
-| clock skew | at most 80 ps | SS 68.7 ps, FF 62.8 ps, TT 62.5 ps | full-9 own checks |
+| clock insertion, every sink | at most 350 ps at every corner | SS 371.7 ps (missed), FF 277.8 ps, TT 308.9 ps | full-9s own checks |
+| clock skew | at most 80 ps | SS 68.7 ps, FF 62.8 ps, TT 62.5 ps | full-9s own checks |
 | global routing overflow | none | none, 34.70% of tracks | full-9 |
 | detailed routing | no violation | router 0 after the ECO | full-9 |
-| setup at SS, flow's extraction | met | -11.2 ps (missed) | full-9 final stage |
-| hold at FF, flow's extraction | met | +6.3 ps | full-9 final stage |
-| setup and hold, sign-off | met at every corner and mode | setup at SS in `func` -11.2 ps at 20 endpoints (missed); TT +115.3 ps, FF +169.8 ps; hold +6.3 ps at FF | full-9 sign-off |
-| slew | at most 320 ps | passed, worst 281 ps at SS | full-9 sign-off |
-| DRC | clean | passed | full-9 sign-off |
-| LVS, equivalence with synthesis and RTL | pass | pass | full-9 sign-off |
-| IR drop, static | at most 3% | VDD 1.48%, VSS 1.41% | full-9 sign-off |
-| power at TT | recorded, goals checked | 100.8 mW; goals passed | full-9 sign-off |
-| clock slew | at most 60 ps | 47.3 ps at TT | full-9 sign-off |
-| hand-off views (LEF, Liberty SS and FF) | rebuilt equal to the committed ones | equal | full-9 sign-off (rebuilt) |
-| hand-off model against the block, SS and FF | within 2 ps or 1% | 12 of 12 figures, worst -0.5 ps | full-9 handoff-check |
-| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, slack open (`make signoff`); SIGNOFF FAIL on slack with `--release` | full-9 |
+| setup at SS, flow's extraction | met | +20.2 ps (full-9 before the swap stage -11.2 ps) | full-9s final stage |
+| hold at FF, flow's extraction | met | +6.3 ps | full-9s final stage |
+| setup and hold, sign-off | met at every corner and mode | setup +19.6 ps at SS, +122.0 ps at TT, +174.5 ps at FF; hold +6.3 ps at FF, +15.3 at TT, +27.7 at SS (`func`; `shift` alike or better) | full-9s sign-off |
+| slew | at most 320 ps | passed, worst 281 ps at SS | full-9s sign-off |
+| DRC | clean | passed | full-9s sign-off |
+| LVS, equivalence with synthesis and RTL | pass | pass | full-9s sign-off |
+| IR drop, static | at most 3% | VDD 1.48%, VSS 1.41% | full-9s sign-off |
+| power at TT | recorded, goals checked | 100.8 mW; goals passed | full-9s sign-off |
+| clock slew | at most 60 ps | 47.3 ps at TT | full-9s sign-off |
+| hand-off views (LEF, Liberty SS and FF) | rebuilt equal to the committed ones | equal | full-9s sign-off (rebuilt) |
+| hand-off model against the block, SS and FF | within 2 ps or 1% | 12 of 12 figures, worst -0.5 ps | full-9s handoff-check |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks in `make signoff`'s record run, 30 with the record check in `--release`; `make signoff` fails on the two own checks above | full-9s |
 
 ## Status
 
@@ -89,32 +104,40 @@ Closed:
   on the synthesized and stitched netlists (`make gatesim-test-mode`, runs/test_mode_gates.rst);
 - constraints for the `func` and `shift` modes; the flow through global placement, the floorplan check,
   the four-state check and the early sign-off run in CI;
-- the whole flow to GDS on the frozen outline, with hold, slew, clock slew and static IR drop met after
-  routing (full-9); the ECO runs as passes on their own extraction (`flow/scripts/eco.sh`);
+- the whole flow to GDS on the frozen outline, signed off by the sign-off command in both modes at
+  every corner (full-9s): setup, hold, slew, clock slew, static IR drop, DRC, LVS and equivalence; the
+  ECO runs as passes on their own extraction (`flow/scripts/eco.sh`), and the swap stage after it
+  (`flow/scripts/swap.tcl`, `swap_apply.tcl`) moves cells of paths within 20 ps of the period to their
+  SLVT flavour in place, routing nothing and checking that every wire stays (`make swap-fault` shows the
+  check refusing a wider master and a net without wires);
 - the register file's read and write ports at SS, all with positive slack (first deliverable);
 - the hand-off views, built by `make handoff` from the final database, with the LEF and both Liberty
   models committed in `macro/`, equal to the rebuilt ones and in agreement with the block on all 12
   figures of `make handoff-check`.
 
 Open (each miss stands in `signoff/pending` with its figure):
-- Setup at SS in `func`: -11.2 ps at 20 Gold generator registers of `u_input.u_decoder` (TNS -114.8
-  ps). The worst path runs from `u_input.beat_user[0]`, clocked at 348.4 ps under the input stage's
-  gate, to `g_entry[10].u_gold.x1[30]`, clocked at 288.6 ps under its own gate, through a BUFx24 and a
-  BUFx10 that drive 65 loads each. The ECO sizes and swaps thresholds but does not rebuffer, and a
-  second pass, which reroutes the whole design, came out at -27.7 ps and was dropped.
 - Clock insertion at SS: 371.7 ps against 350 ps (skew 68.7 ps, FF and TT pass). The latest sink is a
   covariance register; the covariance sets lie on both sides of the register-file band, so their gated
-  leaves run long. Four tree attempts (runs/clock_tree.rst) took it down from full-6's 420.3 ps. rr-3a,
+  leaves run long. Four tree attempts (runs/clock_tree.rst) took it down from full-6's 420.3 ps. The
+  tree's buffers and gates are all SLVT already, so no threshold swap can shorten it. rr-3a,
   with the covariance sets in a region of their own, gave 301.2 to 326.6 ps at its tree stage, but that
   floorplan moved other units (runs/regfile_region.rst).
 - Register-file region beside the lanes (second deliverable): the lanes' cells end 10.21 um from the
   region against 5 um. Three attempts (full-7a, full-8a, rr-3a to rr-3c, runs/regfile_region.rst) met
   the distance at placement and each cost timing, the tree or legalization elsewhere. The last, rr-3c
   (combiner, covariance and lanes regions in the band between the capture SRAMs), read -1.3 ps at
-  placement and stopped at the tree stage when two hold buffers found no site.
+  placement and stopped at the tree stage when two hold buffers found no site. A fourth, rr-4, widened
+  the lanes' strips beside C1 and C3 by moving the register file's region 3.3 um east: setup at
+  placement fell to -91.4 ps and the tree stage stopped the same way on two other hold buffers, whose
+  places were not read.
 - The ECO's detailed route, with `pin_access` called before its incremental global route, routes the
   whole design again on its guides (about 40 minutes a pass) rather than only the nets that the pass
-  changed; it no longer stops on DRT-1231, but each pass redraws every wire.
+  changed, and setup moved by 16.5 ps between two such passes (full-9). The swap stage takes the last
+  repair off the router for that reason.
+- With the incremental global route open, the resizer's threshold swaps left every net of a swapped cell
+  without wires (504 nets in the first swap stage, which the sign-off found open); the swap stage now
+  makes its swaps in a session of its own. The ECO's passes use the same repair, so their count of swaps
+  that keep their wires is not shown to be right; a pass's whole detailed route routes such nets again.
 - About 23,000 repair cells, most of them hold buffers, were added after placement; the worst hold
   endpoints at the tree stage were scan inputs, where a chain joins flops of differently balanced
   branches. The chains are ordered by position alone.
@@ -135,7 +158,7 @@ Open (each miss stands in `signoff/pending` with its figure):
 | constraints/ | `func.sdc` and `shift.sdc`, in ps |
 | flow/ | Yosys and OpenROAD scripts, one a stage, driven by `flow/flow.mk`; own checks in `flow/checks/`, driven by `flow/checks.mk` |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
-| macro/ | the macro's LEF and Liberty models at SS and FF, generated by `make macro-views` from full-9's final database |
+| macro/ | the macro's LEF and Liberty models at SS and FF, generated by `make macro-views` from full-9s's final database |
 | runs/ | table of runs and a record of each run that decided something |
 
 ## Tools and commands
@@ -151,7 +174,7 @@ the flow through global placement (`make global`), holds the placed design to th
 (`make check-floorplan`), and runs `signoff run --early` on the placed database.
 
 `make signoff` runs outside CI. It builds every stage to GDS (`synth`, `floorplan`, `scan`, `pdn`,
-`global`, `stitch`, `place`, `cts`, `groute`, `route`, `eco`, `final`, `gds`), runs `signoff run
+`global`, `stitch`, `place`, `cts`, `groute`, `route`, `eco`, `swap`, `final`, `gds`), runs `signoff run
 signoff/sharpbill_bre.toml --record` in both modes at SS, TT and FF, and then the project's own
 checks on the final database (`make own-checks`): the four-state check, clock insertion and skew at
 every corner over every sink (`clock-tree`), the SLVT share (`vt-share`), a slow-corner summary of
@@ -167,7 +190,7 @@ sign-off (`make handoff-check`, with `make handoff-check-fault` on a tampered sl
 macro-views` copies the LEF and both Liberty files into `macro/`, where the sign-off's rebuilt check
 compares them.
 
-Other targets outside CI: `make combiner-mutant` (and `-fault`) proves the combiner's surviving mutant
+Other targets outside CI: `make swap-fault` runs the swap stage's second session on two bad inputs, which it must refuse; `make combiner-mutant` (and `-fault`) proves the combiner's surviving mutant
 equivalent at the covariance sets with SymbiYosys; `make gatesim-test-mode GATESIM_NETLIST=...` (and
 `-fault`) runs the bench's `test_mode` runs on a netlist; `make unit-picture` draws a DEF of the flow
 with each unit in its own colour.
