@@ -120,7 +120,23 @@ cells), worst from ``u_report.walk_entry[1]`` through the input stage's selectio
 long wire, back to ``u_report.issue_pair[23]``. The tree stage's setup repair ended at -109.3 ps, its hold
 repair added 10,600 buffers and ended at -57.7 ps (``u_input.u_config.g_carrier[4].control_value[50]``, a
 scan input), and legalization stopped as in rr-3c, on two other hold buffers (``hold47066``,
-``hold47126``, DPL-0036). So the narrow strips were not the cause, and the cause was not found: the tree
-stage writes no database when legalization fails, and the two buffers' places were not read. Reading them
-needs a tree stage that saves its database ahead of legalization. rr-4 is the fourth attempt at the region;
-the check stays in the pending list.
+``hold47126``, DPL-0036). So the narrow strips were not the cause.
+
+A second start of the tree stage, with the tree script changed (not committed) to write its database when
+that legalization fails, gave the same stop, and an odb read of that database found the cause:
+
+.. code-block:: text
+
+   hold47066 BUFx2_ASAP7_75t_L at 136.152 0.631 group none   from port scan_in[8] to scan_in_buffer_8/A at 135.918 1.08, group regfile
+   hold47126 BUFx2_ASAP7_75t_L at 149.493 0.631 group none   from port scan_in[9] to scan_in_buffer_9/A at 149.418 1.08, group regfile
+
+Hold repair put a buffer between each of two scan inputs on the south edge and its port buffer, at
+y = 0.631 um, below the core's first row (1.08 um). ``join_regions`` (legalize.tcl) adds a cell to a
+region's group only when its origin lies inside the region's box, so these two stayed in no group, and
+the legalizer keeps cells of no group out of every region. With the register file's region and the lanes
+region over the core's full height from x = 116.05 to 185.44 um, the nearest rows outside any region lie
+beyond 27 um (the legalizer's reach of 500 sites) from both buffers: west of C3's halo at about 100.9 um
+and east of 185.44 um. In full-9 the rows west of 127.71 um were free of regions, so such buffers found a
+site. The fix for a next region run is to let a new buffer join the group of the cells that it drives
+when all of them share one, wherever its origin lies. rr-4 is the fourth attempt at the region; the check
+stays in the pending list.
