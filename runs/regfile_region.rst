@@ -140,3 +140,22 @@ and east of 185.44 um. In full-9 the rows west of 127.71 um were free of regions
 site. The fix for a next region run is to let a new buffer join the group of the cells that it drives
 when all of them share one, wherever its origin lies. rr-4 is the fourth attempt at the region; the check
 stays in the pending list.
+
+rr-5: new buffers join the group that they drive
+------------------------------------------------
+
+rr-3c's floorplan again, with ``legalize`` (legalize.tcl, changed in the clone and not committed) also
+putting a cell of no group into the group of the cells that its output drives, when they all share one,
+wherever its origin lies. Placement came out as rr-3c's (setup at SS -1.3 ps, TNS -2.3 ps, 127,880
+cells), and the tree stage now finished, with no legalization failure:
+
+.. code-block:: text
+
+   ss: insertion 331.7 to 369.1 ps, mean 346.8 ps, skew 37.4 ps over 19195 clock pins; SRAMs 337.4 to 346.6 ps
+   ff: insertion 235.1 to 275.7 ps, mean 247.1 ps, skew 40.7 ps over 19195 clock pins; SRAMs 238.6 to 252.0 ps
+   setup ss: wns -32.4 ps, tns -560.2 ps
+   hold ff: wns -44.1 ps, tns -11899.3 ps
+
+So the fix cures the DPL-0036 stop. But the tree is later than full-9's at this stage (311.9 to 346.2 ps
+at SS), the balancing had to raise 577 branches to 352.9 ps, and setup after the tree is 42 ps worse than
+full-9's +9.7 ps, so this floorplan is not yet a candidate for a whole run; its global route was not run.

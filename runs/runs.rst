@@ -390,3 +390,15 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - 148,741
      - 21,292
      - full_run.rst
+   * - rr-5
+     - 2026-12-24
+     - ed19b1d
+     - tree stage (rr-3c floorplan, new buffers join the group that they drive)
+     - -32.4 (tree stage)
+     - -560.2 (tree stage)
+     - -44.1 (tree stage)
+     - n/a
+     - n/a
+     - 143,762
+     - not counted
+     - regfile_region.rst

@@ -130,8 +130,9 @@ Open (each miss stands in `signoff/pending` with its figure):
   the lanes' strips beside C1 and C3 by moving the register file's region 3.3 um east: setup at
   placement fell to -91.4 ps and the tree stage stopped the same way on two other hold buffers. They
   sat between two scan inputs on the south edge and their port buffers, below the first row, so they
-  joined no region's group, and no row outside the regions lay within the legalizer's reach; a new
-  buffer should join the group of the cells that it drives.
+  joined no region's group, and no row outside the regions lay within the legalizer's reach. With new
+  buffers joining the group of the cells that they drive (rr-5, not in the flow), rr-3c's floorplan
+  passed the tree stage, but at 331.7 to 369.1 ps of insertion and -32.4 ps of setup at SS.
 - The ECO's detailed route, with `pin_access` called before its incremental global route, routes the
   whole design again on its guides (about 40 minutes a pass) rather than only the nets that the pass
   changed, and setup moved by 16.5 ps between two such passes (full-9). The swap stage takes the last
