@@ -14,20 +14,27 @@ proc microns {value} {
   expr {double($value) / $::dbu}
 }
 
-# utilization as the floorplan set it, before scan and repair
-set floorplan_db [odb::dbDatabase_create]
-odb::read_db $floorplan_db $build/floorplan.odb
-set floorplan [[$floorplan_db getChip] getBlock]
-set dbu [$floorplan getDbUnitsPerMicron]
+# Starting utilization, measured on the database that global placement starts from: the scan stage has put
+# each flop's scan twin in its place and the power stage its taps, which are left out as physical cells.
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $build/pdn.odb
+set start [[$start_db getChip] getBlock]
+set dbu [$start getDbUnitsPerMicron]
 set area 0.0
-foreach inst [$floorplan getInsts] {
+set taps 0
+foreach inst [$start getInsts] {
   set master [$inst getMaster]
+  if {[string match TAPCELL* [$master getName]]} {
+    incr taps
+    continue
+  }
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
-set core [$floorplan getCoreArea]
+set core [$start getCoreArea]
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
 judge [expr {abs($utilization - $::env(CHECK_UTILIZATION)) <= 1.0}] \
-  [format "utilization at the floorplan %.1f%%, target %s%%" $utilization $::env(CHECK_UTILIZATION)]
+  [format "starting utilization %.1f%% (cells and macros on pdn.odb, %d taps left out), target %s%%" \
+  $utilization $taps $::env(CHECK_UTILIZATION)]
 
 read_db $build/$::env(CHECK_DB)
 set block [ord::get_db_block]

@@ -25,6 +25,7 @@ set scan_growth [expr {double([[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] get
   / [[[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] getWidth]}]
 set area [dict create input 0.0 lanes 0.0 regfile 0.0 east 0.0]
 set cell_area 0.0
+set scan_cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -33,6 +34,13 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $size}]
   } else {
     set cell_area [expr {$cell_area + $size}]
+    # the scan stage puts SDFHx<n> of the same flavour in place of each DFFHQNx<n> before global placement
+    set scan_size $size
+    if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [$master getName] -> drive flavor]} {
+      set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+      set scan_size [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+    }
+    set scan_cell_area [expr {$scan_cell_area + $scan_size}]
   }
   if {[string match DFFHQN* [$master getName]]} {
     set size [expr {$size * $scan_growth}]
@@ -259,9 +267,11 @@ write_db $build/floorplan.odb
 
 set report [open $build/reports/floorplan.txt w]
 puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um (%d rows)" $die_width $die_height $core_width $core_height $rows]
-puts $report [format "cells %.1f um2 (%.1f um2 with scan flops), macros %.1f um2, utilization %.1f%%" $cell_area \
-  [expr {[tcl::mathop::+ {*}[dict values $area]] - $macro_area}] $macro_area \
+puts $report [format "cells %.1f um2 as synthesized, macros %.1f um2: utilization %.1f%% of the core" $cell_area $macro_area \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "starting utilization %.1f%%: cells %.1f um2 with every flop as its scan twin, the netlist that global\
+  placement starts from (target 52%%; check_floorplan measures it on pdn.odb)" \
+  [expr {100.0 * ($scan_cell_area + $macro_area) / ($core_width * $core_height)}] $scan_cell_area]
 foreach unit {input lanes regfile east} {
   puts $report [format "%-8s x %7.2f to %7.2f um, %8.1f um2" $unit $column_left($unit) $column_right($unit) [dict get $area $unit]]
 }
