@@ -122,7 +122,7 @@ alone while either neighbour's interface runs is not supported.
      - After ``core_rst_n`` rises
    * - ``s_axis_re_tready``
      - low at once, without a clock edge
-     - high from the third rising edge of ``core_clk``
+     - high from the third rising edge of ``core_clk`` (the first with ``test_mode`` high)
    * - ``m_axis_rpt_tvalid``
      - low at once, without a clock edge
      - low until a report or capture packet is ready

@@ -94,7 +94,8 @@ for a clock edge, so that no transfer can take place in reset. The release is sy
 flip-flops. Every state of the block is cleared while reset is applied: configuration (all entries
 free, every carrier control zero), occasions (closed), covariance sets, accumulators, report queue,
 occasion counters, history records (all invalid), capture (idle) and the output stream (empty).
-``s_axis_re_tready`` is high from the third rising edge of ``core_clk`` after ``core_rst_n`` rises, and
+``s_axis_re_tready`` is high from the third rising edge of ``core_clk`` (the first with ``test_mode``
+high) after ``core_rst_n`` rises, and
 a beat offered from the first cycle after the release is accepted once tready is high. A report or
 capture packet that was partly sent when reset was asserted is not resumed. With ``test_mode`` high
 the synchronizer is bypassed and ``core_rst_n`` acts on the next clock edge.
@@ -294,12 +295,16 @@ Report
 Order and timing
 ~~~~~~~~~~~~~~~~
 
-Reports are produced one at a time. When several carriers are waiting, the lowest carrier number goes
+Reports are produced one at a time. A report starts only once the last beat of the report before it
+has entered the output buffer, so while ``m_axis_rpt_tready`` is low a closed carrier stays
+report-pending, and a held packet of it holds the RE stream, until the report stream takes beats again.
+When several carriers are waiting, the lowest carrier number goes
 first. A report starts once the last updates of its occasion have been written, and it reads the
 carrier's entries in entry order. It reports every entry that the carrier owned with enable set when
 the report started (the measured pairs). With ``m_axis_rpt_tready`` high and no other report queued,
-the last beat of a report of 32 pairs leaves within 300 cycles of the last beat of the occasion; a
-capture packet already on the stream is finished first. Each queued report ahead adds its own time.
+the last beat of a report of up to 40 pairs leaves within 300 cycles of the last beat of the occasion
+(for a last symbol without ``tlast``, from the start beat that ends it); a capture packet already on the
+stream is finished first. Each report queued ahead adds at most 300 cycles.
 
 Logarithm
 ~~~~~~~~~
@@ -422,8 +427,12 @@ Pilot capture
 ``tuser[6]`` on a symbol packet's first beat arms capture of that symbol when capture is idle. The
 raw 64-bit words of the symbol's measured REs, IMR samples included, are stored in order, up to 1,024;
 further REs are dropped and the capture's overflow flag is set. When the symbol ends, the capture is drained on the
-report stream and capture becomes idle after its last packet. An arm that arrives while capture is
-busy (capturing, waiting or draining) is ignored, and every header of the next capture shows it.
+report stream. Capture becomes idle once the last beat of the drain has entered the report stream's
+two-beat output buffer, so while ``m_axis_rpt_tready`` is low up to two of its beats can still wait at
+the port. An arm that arrives while capture is busy (capturing, waiting or draining) is ignored, and
+every header of the next capture shows it. An arm counts when its start beat is processed (a held beat
+when its hold-off ends), and one processed within 8 cycles of capture becoming idle may find it busy or
+idle.
 
 A drain is a run of packets with ``m_axis_rpt_tuser = 2``. Each has a header beat followed by up to 31
 REs. Packet ``i`` carries REs ``31i`` to ``31i + 30``; a capture of no REs sends one header alone.

@@ -393,6 +393,10 @@ class CaseWriter:
             raise AmbiguousCase(f"{self.name}: carrier {carrier} would be held while the report stream is stalled")
         arming = not bits(tuser, 0, 1) and bits(tuser, 6, 1)
         if arming and self.model.capture.state == "draining":
+            # Capture becomes idle once the drain's last beat has entered the two-beat output buffer, so under a
+            # stopped report stream it may be idle while the model still counts the drain's beats as unsent.
+            if self.stalled:
+                raise AmbiguousCase(f"{self.name}: an arm meets a drain under a stopped report stream")
             start, beats = self.drain
             held = carrier in self.waiting_carriers and self.clock < self.sent_by
             if self.clock - start >= beats or held:

@@ -23,7 +23,7 @@ from bre_model import (
     sat12,
     sinr_value,
 )
-from gen_cases import control_record, map_record, offsets_record, pack_beat, sequence_record
+from gen_cases import ARM, START, AmbiguousCase, CaseWriter, control_record, map_record, offsets_record, pack_beat, sequence_record
 
 RTL_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "rtl"
 
@@ -215,6 +215,26 @@ class Engine(unittest.TestCase):
         assert output[0][2] == 5 << 3 | 5 << 26
         assert [beat[2] for beat in output[1:6]] == [1, 2, 50, 3, 4]
         assert not bits(output[6][2], 22, 2)
+
+
+class CaseGuards(unittest.TestCase):
+    # Capture becomes idle once the drain's last beat has entered the two-beat output buffer, so under a
+    # stopped report stream an arm that meets a drain has no outcome that a case may rest on.
+    def drain_writer(self, stalled):
+        writer = CaseWriter("guard")
+        writer.model.capture.state = "draining"
+        writer.drain = (writer.clock, 40)
+        writer.stalled = stalled
+        return writer
+
+    def test_arm_against_drain_under_stopped_stream_is_refused(self):
+        writer = self.drain_writer(stalled=True)
+        with self.assertRaisesRegex(AmbiguousCase, "drain under a stopped report stream"):
+            writer.check_start(START | ARM | 5 << 3)
+
+    def test_arm_early_in_drain_with_stream_running_is_taken(self):
+        writer = self.drain_writer(stalled=False)
+        writer.check_start(START | ARM | 5 << 3)
 
 
 if __name__ == "__main__":
