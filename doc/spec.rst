@@ -309,11 +309,15 @@ The bench measures the figure (``FIGURE report_latency_cycles``) against the 300
 Floorplan
 ---------
 
-The outline is a rectangle whose width is 1.5 times its height, sized so that standard cells and
-macros fill 52% of the core. The six macros take 5,618 um2 (four 16.72 x 42 um capture banks and
-two 16.72 x 84 um history banks). The synthesis of the frozen RTL (run full-1 in runs/) gives
-16,484 um2 of cells, 17,879 um2 with the scan flops; the core is then 250.992 x 167.400 um and the
-die 253.152 x 169.560 um, at 52.6% (the row grid rounds the size). This outline is fixed.
+The outline is a rectangle whose width is 1.5 times its height. The six macros take 5,618 um2 (four
+16.72 x 42 um capture banks and two 16.72 x 84 um history banks). The core, 250.992 x 167.400 um in a
+die of 253.152 x 169.560 um, was sized for 52% from the synthesis of the frozen RTL with plain flops
+(run full-1 in runs/: 16,484 um2 of cells, 52.6%; the row grid rounds the size). Global placement
+starts after the scan stage has put each flop's scan twin in its place, and on that netlist the
+starting utilization is 56.2% against the 52% target (17,991 um2 of cells, measured by
+``check_floorplan`` on ``pdn.odb`` in run full-10; 55.9% with the freeze's 17,879 um2), a miss listed
+in ``signoff/pending``. 52% would need a core of about 45,400 um2. The outline is fixed at the RTL
+freeze and the macro's LEF is held by integration, so it stays.
 
 RTL freeze
 ~~~~~~~~~~

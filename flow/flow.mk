@@ -92,9 +92,22 @@ swap: $(FLOW_BUILD)/swap.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
-# the flow through global placement and its layout check
+# The flow through global placement and its layout check. The starting utilization is a listed miss (signoff/pending),
+# so here the check must fail on it and on nothing else; should it pass, the list is out of date and this fails too.
+CHECK_FLOORPLAN_MISSES ?= starting utilization
+
 flow-ci: global
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=global.odb
+	@mkdir -p $(FLOW_BUILD)/logs
+	@log=$(FLOW_BUILD)/logs/check_floorplan_ci.log; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=global.odb > $$log 2>&1; status=$$?; \
+	cat $$log; \
+	listed=$$(grep -c '^FAIL $(CHECK_FLOORPLAN_MISSES)' $$log); \
+	unexpected=$$(grep '^FAIL' $$log | grep -v '^FAIL $(CHECK_FLOORPLAN_MISSES)'); \
+	if [ -n "$$unexpected" ]; then echo "check_floorplan failed beyond its listed miss"; exit 1; fi; \
+	if [ $$listed -eq 0 ]; then echo "check_floorplan: the listed miss '$(CHECK_FLOORPLAN_MISSES)' did not fail"; exit 1; fi; \
+	if [ $$status -eq 0 ] || ! grep -q "check_floorplan: $$listed failed" $$log; then \
+	  echo "check_floorplan did not end on its listed miss alone"; exit 1; fi; \
+	echo "check_floorplan: every judgement passed but the listed miss '$(CHECK_FLOORPLAN_MISSES)'"
 
 $(FLOW_BUILD)/lib.sha: flow-force
 	$(call flow_hash,$(flow_libs))
