@@ -42,3 +42,18 @@ with the same two survivors as fn-3 (the history wrapper's forwarding, which the
 reaches, and the combiner's ``partial_valid`` stuck at 1, now proved equivalent at the covariance sets
 by ``make combiner-mutant``). The same run on ed19b1d's bench, before the review cases, gave the same
 figures.
+
+Interface corrections: capture's idle point and reports under a stopped report stream
+------------------------------------------------------------------------------------
+
+Documents and the case generator only, RTL and bench unchanged. A read of ``bre_capture`` and
+``bre_output`` shows capture returning to idle when the output takes the drain's last beat into its
+two-beat buffer (head and skid registers), where the interface had said after its last packet; with
+``m_axis_rpt_tready`` low an arm after a drain of one or two beats is therefore taken. The interface now
+says so, gives the window in which an arm may find capture busy or idle, and states that a report
+starts only once the one before has entered the output buffer, the latency bound for up to 40 pairs,
+the start of the count for a last symbol without ``tlast``, 300 cycles for each queued report, and the
+first edge for ``s_axis_re_tready`` with ``test_mode`` high. The case generator now refuses an arm that
+meets a drain under a stopped report stream; ``model/gen_cases.py --check`` on 80a889b still matches all
+16 case files, and the model test of the refusal fails on the generator before it. No bench run was
+made for these changes.
