@@ -16,6 +16,8 @@ set ::clock_tree_built $::env(CHECK_CLOCK_TREE)
 read_sdc $::env(CHECK_SDC)
 set parasitics [annotate_parasitics]
 
+# The register file's three banks: the energy and cross sum banks, read and written side by side, and the
+# previous-estimate bank.
 # Ports of the sum banks (energy and cross terms side by side), found by their registers' names. Read ports 0
 # and 1 serve the update streams and end at each stream's operand register; read port 2 serves the report and
 # ends at the report registers and their clock gate. Write port s starts at stream s's add registers and ends at
@@ -50,8 +52,35 @@ foreach stream {0 1} {
   lappend ports "write $stream" "stream $stream sum write" $add [concat [pins_of $entries D] [pins_of $entry_gates ENA]]
 }
 
+# Ports of the previous-estimate bank. Update stream s presents its entry and new estimate from the combiner's
+# update registers (update_valid bit s, update_entry bits 6s to 6s+5, update_estimate bits 48s to 48s+47). Read
+# port s selects an entry by them and ends at the stream's lag operand registers; write port s starts at them
+# and ends at the bank's entries and their clock gates.
+set previous_entries [get_cells -quiet -regexp "$regfile\\.u_previous\\.entry_slice\\\[\\d+\\\]\\.value\\\[\\d+\\\].*"]
+set previous_gates [get_cells -quiet -regexp "$regfile\\.u_previous\\.entry_slice\\\[\\d+\\\]\\.u_clock_gate\\.u_icg"]
+
+proc combiner_bits {name first count} {
+  set indices {}
+  for {set bit $first} {$bit < $first + $count} {incr bit} {
+    lappend indices $bit
+  }
+  get_cells -quiet -regexp "u_combiner\\.$name\\\[([join $indices |])\\\]\\$.*"
+}
+
+foreach stream {0 1} {
+  set address [concat [combiner_bits update_valid $stream 1] [combiner_bits update_entry [expr {6 * $stream}] 6]]
+  set operand [stream_cells $stream {u_lag\.operand_previous}]
+  lappend ports "previous read $stream" "stream $stream estimate read" [concat $address $previous_entries] [pins_of $operand D]
+}
+foreach stream {0 1} {
+  set update [concat [combiner_bits update_valid $stream 1] [combiner_bits update_entry [expr {6 * $stream}] 6] \
+    [combiner_bits update_estimate [expr {48 * $stream}] 48]]
+  lappend ports "previous write $stream" "stream $stream estimate write" $update \
+    [concat [pins_of $previous_entries D] [pins_of $previous_gates ENA]]
+}
+
 line "register file $::env(CHECK_REGFILE) ports, setup at corner $process on $::env(CHECK_DB), $parasitics"
-line [format "%-8s %-22s %6s %6s %10s  %s" port path starts ends "slack ps" "worst path"]
+line [format "%-16s %-26s %6s %6s %10s  %s" port path starts ends "slack ps" "worst path"]
 foreach {port text from to} $ports {
   set paths {}
   if {[llength $to] > 0 && ($port eq "read 2" || [llength $from] > 0)} {
@@ -62,7 +91,7 @@ foreach {port text from to} $ports {
     }
   }
   if {[llength $paths] == 0} {
-    line [format "%-8s %-22s %6d %6d %10s  FAIL no path found" $port $text [llength $from] [llength $to] -]
+    line [format "%-16s %-26s %6d %6d %10s  FAIL no path found" $port $text [llength $from] [llength $to] -]
     incr failures
     continue
   }
@@ -74,7 +103,7 @@ foreach {port text from to} $ports {
   if {$slack < 0} {
     incr failures
   }
-  line [format "%-8s %-22s %6d %6d %10.1f  %s %s -> %s" $port $text [llength $from] [llength $to] $slack $verdict $start $end]
+  line [format "%-16s %-26s %6d %6d %10.1f  %s %s -> %s" $port $text [llength $from] [llength $to] $slack $verdict $start $end]
 }
 close $report
 
