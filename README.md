@@ -188,7 +188,8 @@ The test command is `make ci`. It runs the model's self-checks, checks that the 
 and cases match their generators, runs `signoff run signoff/sharpbill_bre.toml --only
 lock,design,bench,coverage,mutants`, runs the four-state check in Icarus (`make four-state`), takes
 the flow through global placement (`make global`), holds the placed design to the floorplan targets
-(`make check-floorplan`), and runs `signoff run --early` on the placed database.
+(`make check-floorplan`, which must fail on the listed starting-utilization miss and on nothing else),
+and runs `signoff run --early` on the placed database.
 
 `make signoff` runs outside CI. It builds every stage to GDS (`synth`, `floorplan`, `scan`, `pdn`,
 `global`, `stitch`, `place`, `cts`, `groute`, `route`, `eco`, `swap`, `final`, `gds`), runs `signoff run
