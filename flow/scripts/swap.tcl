@@ -11,6 +11,7 @@ set build $::env(FLOW_BUILD)
 read_db $build/eco.odb
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/spef.tcl
+source [file dirname [info script]]/footprint.tcl
 set block [ord::get_db_block]
 
 source $platform/setRC.tcl
@@ -42,21 +43,31 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 repair_timing -setup -setup_margin $::env(FLOW_SWAP_MARGIN) -repair_tns 100 -sequence "vt_swap" \
   -skip_buffer_removal -skip_buffering -skip_gate_cloning
 
-# every cell whose master changed, by name, old master and new; swap_apply.tcl refuses anything else
+# Every cell whose master changed to one of the same footprint, by name, old master and new; swap_apply.tcl
+# refuses anything else. The vt_swap sequence can still size a cell up: on full-10's ECO database it chose
+# BUFx12f_ASAP7_75t_SL for a BUFx6f_ASAP7_75t_SL, which swap_apply.tcl refused. Such a change is left out of
+# the list, and so out of the database, and named in the log.
 set list [open $build/swap_list.txt w]
 set count 0
+set left_out 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} {
     error "the resizer added $name, which a threshold swap does not"
   }
   set master [[$inst getMaster] getName]
-  if {$master ne [dict get $cells_before $name]} {
-    puts $list [list $name [dict get $cells_before $name] $master]
-    incr count
+  set before [dict get $cells_before $name]
+  if {$master eq $before} continue
+  if {![same_footprint $before $master]} {
+    puts "left out: $name from $before to $master, another footprint"
+    incr left_out
+    continue
   }
+  puts $list [list $name $before $master]
+  incr count
 }
 close $list
+puts "changes of another footprint left out: $left_out"
 if {[llength [$block getInsts]] != [dict size $cells_before]} {
   error "the resizer removed cells"
 }
