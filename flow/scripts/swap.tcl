@@ -39,10 +39,7 @@ foreach {layer adjustment} $::env(FLOW_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-# Scan flops may take their SLVT flavour here too, as a threshold swap in place. On full-10's ECO database
-# every cell of the eleven failing paths but their flops was SLVT already (u_report to u_sinr's stage-0
-# registers, -14.1 ps at SS), the launching SDFHx1 taking 128.8 ps into a 15.8 fF load.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 repair_timing -setup -setup_margin $::env(FLOW_SWAP_MARGIN) -repair_tns 100 -sequence "vt_swap" \
   -skip_buffer_removal -skip_buffering -skip_gate_cloning
 
