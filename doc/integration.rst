@@ -62,8 +62,8 @@ own straps must keep clear of the M8 via landings that the LEF lists as obstruct
 The specification's static IR-drop limit of 3% of the supply a rail is the block's own, measured from
 its M8 and M9 pins at the nominal supply. The top's drop from its bumps to these pins adds to it, so the
 chip's budget must keep that part within what is left. For the analysis each 256 x 64 SRAM is taken at
-3 mW and each 256 x 128 at 5 mW. Run full-9s gave a worst static drop of 1.48% on VDD (10.3 mV) and
-1.41% on VSS (9.8 mV), both at Gold generator clock buffers of the input stage near x = 122.6 um.
+3 mW and each 256 x 128 at 5 mW. Run full-10 gave a worst static drop of 1.28% on VDD (8.99 mV, at
+capture SRAM C1) and 1.29% on VSS (9.01 mV, at capture SRAM C0).
 
 Clock
 -----
@@ -84,23 +84,25 @@ against these figures.
      - Skew
      - Source
    * - SS
-     - 302.9
-     - 371.7
-     - 68.7
-     - clock-tree check of run full-9s
+     - 291.1
+     - 339.3
+     - 48.2
+     - clock-tree check of run full-10
    * - FF
-     - 215.0
-     - 277.8
-     - 62.8
-     - clock-tree check of run full-9s
+     - 200.7
+     - 247.7
+     - 47.0
+     - clock-tree check of run full-10
    * - TT
-     - 246.4
-     - 308.9
-     - 62.5
-     - clock-tree check of run full-9s
+     - 232.9
+     - 278.5
+     - 45.5
+     - clock-tree check of run full-10
 
-The specification caps insertion at 350 ps and skew at 80 ps; the slow corner's latest sink, a covariance
-register, is over the cap. Each Liberty model also carries the
+The specification caps insertion at 350 ps and skew at 80 ps, and every corner meets both; the
+latest sink at each corner is a register of the register file's energy bank. Release 1.1 (run full-9s)
+reached 371.7 ps at SS; a top balanced to release 1.1's views must be balanced again to these figures.
+Each Liberty model also carries the
 insertion at its corner as the minimum and maximum clock tree path of ``core_clk``.
 
 Ports in reset and in test
@@ -187,8 +189,10 @@ Scan
 ----
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, with 1,199 or 1,200 flops each (run
-full-9s). They are stitched after placement in stripes from west to east, each going north and back
-south, so both ends are near their pins. The flops have only a QN output, so a chain with an odd count
+full-10, 19,187 scan flops). They are stitched after global placement: the flops are grouped by the
+clock gate that clocks them, the groups ordered west to east by their centre, each group's flops taken
+in a serpentine, and the sequence cut into sixteen, so that a chain crosses from one gate's flops to
+another's only 205 times in all. The flops have only a QN output, so a chain with an odd count
 inverts. For a shift ``test_mode`` and ``scan_en`` are both 1: ``scan_en`` selects the scan data at
 every flop and opens every clock gate, and ``test_mode`` hands the reset to the tester. The shift clock
 is 100 MHz. The synchronizer's two flops are not scanned.
@@ -316,7 +320,11 @@ The fakeram SRAM models have one Liberty view for every corner, so SRAM timing, 
 drop that rests on it are estimates. The SDC takes 10% either way on the SRAMs to cover this. The clock
 insertion figures include the SRAM clock pins, whose load comes from the same models.
 
-The sign-off command signs the macro off on run full-9s: setup, hold, slew, clock slew, static IR drop,
-DRC, LVS and equivalence pass in both modes at SS, TT and FF, with setup at SS +19.6 ps and hold at FF
-+6.3 ps. Two of the specification's own targets are missed: clock insertion at SS reaches 371.7 ps
-against the 350 ps cap, and the register file's region ends 10.21 um from the lanes' cells against 5 um.
+These notes describe the views in ``macro/`` from run full-10, whose LEF is release 1.1's byte for
+byte. The sign-off command does not sign full-10 off: setup at SS in the functional mode misses by
+14.1 ps at 11 registers of the SINR unit's first stage, while hold, slew, clock slew, static IR drop,
+DRC, LVS and equivalence pass in both modes at SS, TT and FF (hold at FF +10.0 ps). The specification's
+starting utilization of 52% is missed too (56.2% with scan flops), on the outline that it fixed.
+Release 1.1 (tag ``v1.1``, run full-9s) is the signed-off hand-off, with setup at SS +19.6 ps and hold
+at FF +6.3 ps, clock insertion at SS of 371.7 ps against the 350 ps cap, and the register file's region
+10.21 um from the lanes' cells against 5 um; its notes stand at that tag.

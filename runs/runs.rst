@@ -441,7 +441,7 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
    * - pp-3
      - 2026-12-25
      - ed19b1d
-     - global route, whole run continuing (plan rr-3a)
+     - global route (plan rr-3a); its detailed route ended with the session, and full-10 repeats the run
      - +8.0 (global route)
      - 0.0 (global route)
      - +10.0 (global route)
@@ -474,3 +474,15 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - 134,856
      - not counted
      - placement_plan.rst
+   * - full-10
+     - 2026-12-25
+     - ed19b1d
+     - sign-off (plan rr-3a), SIGNOFF FAIL on setup at SS
+     - -14.1 (sign-off)
+     - -80.8 (sign-off)
+     - +10.0 (sign-off)
+     - none, 39.02%
+     - clean
+     - 136,056
+     - 20,504
+     - full_run.rst
