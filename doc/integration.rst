@@ -265,7 +265,7 @@ and times the model in a netlist of its own against the final database with its 
 setup and hold of ``s_axis_re_tdata[0]`` and ``m_axis_rpt_tready`` and the clock-to-output delay of
 ``m_axis_rpt_tdata[0]`` and ``s_axis_re_tready``, each with the other ports' delays left out and without
 uncertainty or derates, with ``core_clk`` ideal and a BUFx2_ASAP7_75t_L on the block's inputs. They must
-agree within 2 ps or 1% of the block's figure, whichever is larger. On run full-9s's final database:
+agree within 2 ps or 1% of the block's figure, whichever is larger. On run full-10's final database:
 
 .. list-table::
    :header-rows: 1
@@ -276,35 +276,35 @@ agree within 2 ps or 1% of the block's figure, whichever is larger. On run full-
      - FF block
      - FF model
    * - setup ``s_axis_re_tdata[0]``
-     - -107.5
-     - -107.5
-     - -123.6
-     - -123.6
+     - -119.5
+     - -119.5
+     - -118.9
+     - -118.9
    * - hold ``s_axis_re_tdata[0]``
-     - 157.3
-     - 157.3
-     - 154.1
-     - 154.1
+     - 161.1
+     - 161.1
+     - 147.7
+     - 147.7
    * - setup ``m_axis_rpt_tready``
-     - 37.3
-     - 37.3
-     - -11.7
-     - -11.7
+     - 51.1
+     - 51.1
+     - 35.2
+     - 35.2
    * - hold ``m_axis_rpt_tready``
-     - 198.0
-     - 198.0
-     - 163.9
-     - 163.9
+     - 167.7
+     - 167.7
+     - 127.3
+     - 127.3
    * - clock to ``m_axis_rpt_tdata[0]``
-     - 463.1
-     - 462.6
-     - 298.5
-     - 298.0
+     - 526.5
+     - 526.0
+     - 363.6
+     - 363.0
    * - clock to ``s_axis_re_tready``
-     - 573.6
-     - 573.3
-     - 364.9
-     - 364.6
+     - 598.4
+     - 598.1
+     - 387.5
+     - 387.2
 
 Every figure agrees, the clock-to-output delays within 0.5 ps. The output port buffers sit at their pins
 (placement stage), so the output load that the model adds at the driver lies where the block has it;

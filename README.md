@@ -6,23 +6,24 @@ elements four a cycle on a 256-bit AXI4-Stream, measures the configured beam pai
 component carriers, and reports the best pairs on a 64-bit AXI4-Stream within 300 cycles of an
 occasion's last RE. Six SRAMs hold pilot capture and beam history.
 
-The sign-off command passes. On run full-9s (full-9's routed database, RTL of ed19b1d, with the swap
-stage's 172 threshold swaps in place after the ECO) `signoff run` gives SIGNOFF PASS in both modes at
-SS, TT and FF: 29 checks pass, setup at SS +19.6 ps, hold at FF +6.3 ps, static IR drop 1.48%, clock
-slew 47.3 ps, DRC, LVS and equivalence clean, and `signoff run --release` gives SIGNOFF PASS too
-(runs/full_run.rst, "full-9s"). Two of the project's own checks still fail, and with them `make
-signoff`: clock insertion at SS (371.7 ps against 350 ps) and the register-file region's distance to
-the lanes (10.21 um against 5 um). Both stand in `signoff/pending` after four attempts each.
+Release 1.1 (tag `v1.1`, run full-9s) is the signed-off hand-off: `signoff run` gives SIGNOFF PASS
+on it in both modes at SS, TT and FF (runs/full_run.rst, "full-9s"), with two of the specification's
+own targets missed (clock insertion 371.7 ps at SS, the register file's region 10.21 um from the
+lanes).
 
-The flow on main has moved on from release 1.1's database: scan chains follow the clock gates, setup
-repair takes SLVT cells before it buffers, the floorplan carries placement plan rr-3a (lanes' region
-beside the register file, covariance sets' region east of it), and the ECO routes only the nets that a
-pass changes. On run pp-3 (runs/placement_plan.rst) that flow met every target at the tree stage: SS
-insertion 302.7 to 326.6 ps (skew 23.9 ps), the lanes 0.06 um from the register file's region, setup
-+8.3 ps and hold +10.0 ps, 3,406 repair cells. Its whole run, and with it release 1.2, has not finished;
-every figure in the table below is still release 1.1's.
+Main has moved on, and its whole run from an empty build, full-10 (`make gds handoff` in a clean clone
+of acf67c5, the swap stage and after it at ec7d547, sign-off and own checks at ec7d547; runs/full_run.rst,
+"full-10"), gives the figures below. Plan rr-3a, scan chains by clock gate and setup repair by SLVT
+before buffering close both of release 1.1's misses: clock insertion 339.3 ps at SS (skew 48.2 ps),
+the lanes 0.06 um from the register file's region, and the final netlist has 136,056 cells against
+148,741. Every sign-off check passes but one: setup at SS misses by 14.1 ps at 11 registers of the
+SINR unit's first stage, which the plan puts in the southwest corner, far from the report unit that
+drives them. The starting utilization, now measured after the scan stage, is 56.2% against 52%. Both
+misses stand in `signoff/pending`. The sign-off's record run on full-10 gave SIGNOFF FAIL (28 checks
+pass, slack fails), so main is not signed off; `macro/` holds full-10's views, whose LEF is release
+1.1's byte for byte.
 
-![Final database of full-9 (RTL of ed19b1d; full-9s has the same cells and wires, with 172 of them in their SLVT flavour), each unit's cells in their own colour by flow/scripts/unit_picture.py: input stage west, lanes and combiner around the capture SRAMs C0 to C3, register-file region dotted in the middle, history SRAMs H0 and H1 with the SINR unit, sorter, report and output east; part of the SINR unit lies in the southwest corner, and grey marks the flow's buffers and the clock tree](doc/layout.png)
+![Final database of full-10 (main at ec7d547), each unit's cells in their own colour by flow/scripts/unit_picture.py: input stage west, lanes in their region between the capture SRAMs C0 to C3 and the register file's region (dotted, middle), covariance sets in their region east of it below H0, combiner beside H0, history SRAMs H0 and H1 east; the SINR unit lies in the southwest corner and the sorter in the northwest, west of the lanes, and grey marks the flow's buffers and the clock tree](doc/layout.png)
 
 ## Release 1.1
 
@@ -33,7 +34,7 @@ documents only. It is a hand-off of a block that the sign-off command signs off,
 specification's own targets missed:
 
 - the macro's views (`make handoff`) come from full-9s's final database; the LEF and both Liberty models
-  are committed in `macro/` and equal the rebuilt ones, and the model agrees with the block on all 12
+  are committed in `macro/` at tag `v1.1` and equal the rebuilt ones, and the model agrees with the block on all 12
   figures of `make handoff-check`;
 - clock insertion at SS reaches 371.7 ps against 350 ps, which the top must balance (integration notes,
   Clock);
@@ -56,46 +57,46 @@ an unsigned block:
 ## Targets and results
 
 Figures name the run that gave them; runs are listed in `runs/runs.rst`. Figures after synthesis are
-full-9s's: full-9's `make route` in a clone of 4bf0aaa and its ECO of d5835d0, then the swap stage of
-5e19695 and `make gds` in a clean clone with a copy of that build, then `make signoff` (sign-off with
-`--record`, own checks, hand-off views and their check) in the same clone at d7fb1ae and `signoff run
---release` in a clean clone of cfca5ad. Stages up to the ECO are full-9's, which full-9s reuses by
-their hashes. Function figures are from `make function` on 1f9ec6b (run fn-4), and the bench, coverage
-and mutant figures agree with full-9s's sign-off run.
+full-10's: `make gds handoff` in a clean clone of acf67c5 from an empty build, the swap stage and the
+stages after it again at ec7d547, then `make signoff-checks` (sign-off with `--record`, own checks,
+hand-off check) at ec7d547 on that build (runs/full_run.rst, "full-10"). Function figures are from
+`make function` on 1f9ec6b (run fn-4), and the bench, coverage and mutant figures agree with full-10's
+sign-off run. Release 1.1's figures are in runs/full_run.rst, "full-9s".
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| REs accepted a cycle, sustained | at least 4 | 4.000 | bench `case=workload`, fn-4 and full-9s sign-off |
-| report latency, worst report (24 pairs) | at most 300 cycles | 125 cycles | bench `case=workload`, fn-4 and full-9s sign-off |
-| bench runs on the RTL | all pass | 14 of 14 items | full-9s sign-off |
-| bench runs on the synthesized and final netlists | all pass | 22 of 22 | full-9s sign-off (gatesim) |
-| line and branch coverage | at least 90% | 100% lines, 99.5% branches | full-9s sign-off |
-| mutants, all modules and control logic | at least 85% | 96.7% all, 95% control; survivors 9 (history forwarding, unreachable by the report order) and 108 (combiner, proved equivalent by `make combiner-mutant`) | full-9s sign-off |
-| control outputs known after reset (Icarus, four-state) | no X or Z | passed | full-9s own checks |
-| scan shift through every chain, final netlist | all chains | 16 of 16, 1,199 to 1,200 flops | full-9s own checks |
-| SLVT share | at most 35% | 5.04% | full-9s own checks |
-| register-file ports at SS (first deliverable) | met | stream 0 entry read +79.7 ps, stream 1 entry read +76.8 ps, report read +98.9 ps, sum writes +37.6 and +20.3 ps | full-9s own checks |
-| register file in one region beside the lanes (second deliverable) | yes, within 5 um | every cell inside; the lanes' cells end 10.21 um from the region (missed; full-4 2.00 um; rr-3a to rr-3c and rr-4 met it at placement) | full-9s own checks |
-| cells at synthesis | about 50,000 estimated; planned size by unit in the specification (Size) | 117,063 | full-9 synthesis |
-| outline | 1.5:1, die 42,900 to 42,925 um2 | core 250.992 x 167.400 um, die 253.152 x 169.560 um (42,924.5 um2), 52.9% | full-9 floorplan |
-| setup slack at SS after placement | within 45 ps of the period | +4.5 ps | full-9 placement |
-| setup and hold after the clock tree | met | setup at SS +9.7 ps, hold at FF -41.7 ps (mended at global route) | full-9 tree stage |
-| clock insertion, every sink | at most 350 ps at every corner | SS 371.7 ps (missed), FF 277.8 ps, TT 308.9 ps | full-9s own checks |
-| clock skew | at most 80 ps | SS 68.7 ps, FF 62.8 ps, TT 62.5 ps | full-9s own checks |
-| global routing overflow | none | none, 34.70% of tracks | full-9 |
-| detailed routing | no violation | router 0 after the ECO | full-9 |
-| setup at SS, flow's extraction | met | +20.2 ps (full-9 before the swap stage -11.2 ps) | full-9s final stage |
-| hold at FF, flow's extraction | met | +6.3 ps | full-9s final stage |
-| setup and hold, sign-off | met at every corner and mode | setup +19.6 ps at SS, +122.0 ps at TT, +174.5 ps at FF; hold +6.3 ps at FF, +15.3 at TT, +27.7 at SS (`func`; `shift` alike or better) | full-9s sign-off |
-| slew | at most 320 ps | passed, worst 281 ps at SS | full-9s sign-off |
-| DRC | clean | passed | full-9s sign-off |
-| LVS, equivalence with synthesis and RTL | pass | pass | full-9s sign-off |
-| IR drop, static | at most 3% | VDD 1.48%, VSS 1.41% | full-9s sign-off |
-| power at TT | recorded, goals checked | 100.8 mW; goals passed | full-9s sign-off |
-| clock slew | at most 60 ps | 47.3 ps at TT | full-9s sign-off |
-| hand-off views (LEF, Liberty SS and FF) | rebuilt equal to the committed ones | equal | full-9s sign-off (rebuilt) |
-| hand-off model against the block, SS and FF | within 2 ps or 1% | 12 of 12 figures, worst -0.5 ps | full-9s handoff-check |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks in `make signoff`'s record run, 30 with the record check in `--release`; `make signoff` fails on the two own checks above | full-9s |
+| REs accepted a cycle, sustained | at least 4 | 4.000 | bench `case=workload`, fn-4 and full-10 sign-off |
+| report latency, worst report (24 pairs) | at most 300 cycles | 125 cycles | bench `case=workload`, fn-4 and full-10 sign-off |
+| bench runs on the RTL | all pass | 14 of 14 items | full-10 sign-off |
+| bench runs on the synthesized and final netlists | all pass | 22 of 22 | full-10 sign-off (gatesim) |
+| line and branch coverage | at least 90% | 100% lines (1,793 of 1,793), 99.5% branches (579 of 582) | full-10 sign-off |
+| mutants, all modules and control logic | at least 85% | 96.7% all, 95% control; survivors 9 (history forwarding, unreachable by the report order) and 108 (combiner, proved equivalent by `make combiner-mutant`) | full-10 sign-off |
+| control outputs known after reset (Icarus, four-state) | no X or Z | passed (18,962 cycles after reset, capture case) | full-10 own checks |
+| scan shift through every chain, final netlist | all chains | 16 of 16, 1,199 to 1,200 flops | full-10 own checks |
+| SLVT share | at most 35% | 6.20% | full-10 own checks |
+| register-file ports at SS (first deliverable) | met, every read and write port | sum banks: stream 0 entry read +150.5 ps, stream 1 entry read +55.5 ps, report read +27.2 ps, sum writes +22.2 and +23.5 ps; previous-estimate bank: reads +41.9 and +72.8 ps, writes +64.7 and +44.4 ps | full-10 own checks |
+| register file in one region beside the lanes (second deliverable) | yes, within 5 um | every cell inside; the lanes' cells end 0.06 um west of the region | full-10 own checks |
+| cells at synthesis | about 50,000 estimated; planned size by unit in the specification (Size) | 117,063 | full-10 synthesis |
+| outline | 1.5:1, die 42,900 to 42,925 um2 | core 250.992 x 167.400 um, die 253.152 x 169.560 um (42,924.5 um2) | full-10 floorplan |
+| starting utilization | 52% | 56.2% at the start of global placement, with scan flops (missed; 52.9% with the synthesized flops) | full-10 check_floorplan on pdn.odb |
+| setup slack at SS after placement | within 45 ps of the period | +37.6 ps | full-10 placement |
+| setup and hold after the clock tree | met | setup at SS +8.3 ps, hold at FF +10.0 ps | full-10 tree stage |
+| clock insertion, every sink | at most 350 ps at every corner | SS 339.3 ps, FF 247.7 ps, TT 278.5 ps | full-10 own checks |
+| clock skew | at most 80 ps | SS 48.2 ps, FF 47.0 ps, TT 45.5 ps | full-10 own checks |
+| global routing overflow | none | none, 39.02% of tracks | full-10 |
+| detailed routing | no violation | router 0 after the route and each ECO pass | full-10 |
+| setup at SS, flow's extraction | met | -14.1 ps at 11 endpoints (missed; -15.7 ps before the swap stage) | full-10 final stage |
+| hold at FF, flow's extraction | met | +10.0 ps | full-10 final stage |
+| setup and hold, sign-off | met at every corner and mode | setup -14.1 ps at SS (missed, `func`, 11 endpoints, -80.8 ps in all), +97.7 ps at TT, +136.3 ps at FF; hold +10.0 ps at FF, +17.4 at TT, +31.1 at SS (`func`; `shift` alike or better) | full-10 sign-off |
+| slew | at most 320 ps | passed, worst 297 ps at SS (317 ps at FF) | full-10 sign-off |
+| DRC | clean | passed | full-10 sign-off |
+| LVS, equivalence with synthesis and RTL | pass | pass | full-10 sign-off |
+| IR drop, static | at most 3% | VDD 1.28%, VSS 1.29% | full-10 sign-off |
+| power at TT | recorded, goals checked | 99.45 mW; goals passed | full-10 sign-off |
+| clock slew | at most 60 ps | 45.9 ps at TT | full-10 sign-off |
+| hand-off views (LEF, Liberty SS and FF) | rebuilt equal to the committed ones | equal; the LEF is release 1.1's | full-10 sign-off (rebuilt) |
+| hand-off model against the block, SS and FF | within 2 ps or 1% | 12 of 12 figures, worst -0.5 ps | full-10 handoff-check |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL in the record run: 28 checks pass, slack fails (setup at SS); `make signoff-checks` ends "make signoff failed: signoff check-floorplan", every other own check and the hand-off check passing | full-10 |
 
 ## Status
 
@@ -112,53 +113,50 @@ Closed:
   on the synthesized and stitched netlists (`make gatesim-test-mode`, runs/test_mode_gates.rst);
 - constraints for the `func` and `shift` modes; the flow through global placement, the floorplan check,
   the four-state check and the early sign-off run in CI;
-- the whole flow to GDS on the frozen outline, signed off by the sign-off command in both modes at
-  every corner (full-9s): setup, hold, slew, clock slew, static IR drop, DRC, LVS and equivalence; the
-  ECO runs as passes on their own extraction (`flow/scripts/eco.sh`), and the swap stage after it
+- the whole flow to GDS on the frozen outline. Release 1.1 (full-9s) is signed off by the sign-off
+  command in both modes at every corner. On main, full-10 passes every sign-off check but setup at SS
+  (setup at TT and FF, hold, slew, clock slew, static IR drop, DRC, LVS and equivalence pass). The ECO
+  runs as passes on their own extraction (`flow/scripts/eco.sh`) and routes only the nets that a pass
+  changed (full-10: 625 nets in pass 1, no router violation), and the swap stage after it
   (`flow/scripts/swap.tcl`, `swap_apply.tcl`) moves cells of paths within 20 ps of the period to their
   SLVT flavour in place, routing nothing and checking that every wire stays (`make swap-fault` shows the
-  check refusing a wider master and a net without wires);
-- the register file's read and write ports at SS, all with positive slack (first deliverable);
+  check refusing a wider master and a net without wires; on full-10 it refused a sizing that the
+  first session chose, and the first session now leaves such changes out);
+- clock insertion and skew at every sink (full-10: SS 339.3 ps, skew 48.2 ps; FF 247.7 ps, skew
+  47.0 ps), closed by plan rr-3a and scan chains ordered by clock gate after four tree attempts
+  (runs/clock_tree.rst) and six placement plans (runs/placement_plan.rst);
+- the register file in one region beside the lanes (second deliverable): every cell inside, the lanes'
+  cells 0.06 um west of it (full-10);
+- the register file's read and write ports at SS, all with positive slack (first deliverable), the
+  previous-estimate bank's two read and two write ports among them since c904278 (full-10: +22.2 ps
+  worst, a sum write);
 - the hand-off views, built by `make handoff` from the final database, with the LEF and both Liberty
-  models committed in `macro/`, equal to the rebuilt ones and in agreement with the block on all 12
-  figures of `make handoff-check`.
+  models committed in `macro/` (full-10's; the LEF equals release 1.1's), equal to the rebuilt ones and
+  in agreement with the block on all 12 figures of `make handoff-check` (full-10).
 
 Open (each miss stands in `signoff/pending` with its figure):
-- Clock insertion at SS: 371.7 ps against 350 ps on release 1.1 (skew 68.7 ps, FF and TT pass). The
-  latest sink is a covariance register; the covariance sets lie on both sides of the register-file
-  band, so their gated leaves run long. Four tree attempts (runs/clock_tree.rst) took it down from
-  full-6's 420.3 ps. Six placement plans were judged at the tree stage (runs/placement_plan.rst, pp-0
-  to pp-5); plan rr-3a (pp-3), now the flow's, gave 302.7 to 326.6 ps there. Whether routing and the
-  ECO keep it under 350 ps is not yet known.
-- Register-file region beside the lanes (second deliverable): on release 1.1 the lanes' cells end
-  10.21 um from the region against 5 um; pp-3 meets it at placement (0.06 um). The check now also
-  requires the lanes' cells to lie west of the region: a plan whose lanes lay on both sides of it (pp-4)
-  read 0 um and passed before. Earlier attempts: Three attempts (full-7a, full-8a, rr-3a to rr-3c, runs/regfile_region.rst) met
-  the distance at placement and each cost timing, the tree or legalization elsewhere. The last, rr-3c
-  (combiner, covariance and lanes regions in the band between the capture SRAMs), read -1.3 ps at
-  placement and stopped at the tree stage when two hold buffers found no site. A fourth, rr-4, widened
-  the lanes' strips beside C1 and C3 by moving the register file's region 3.3 um east: setup at
-  placement fell to -91.4 ps and the tree stage stopped the same way on two other hold buffers. They
-  sat between two scan inputs on the south edge and their port buffers, below the first row, so they
-  joined no region's group, and no row outside the regions lay within the legalizer's reach. With new
-  buffers joining the group of the cells that they drive (rr-5, not in the flow), rr-3c's floorplan
-  passed the tree stage, but at 331.7 to 369.1 ps of insertion and -32.4 ps of setup at SS.
-- The ECO's passes in release 1.1 routed the whole design again (about 40 minutes a pass), because
-  `pin_access` inside the incremental global route marks every net dirty and the route's end takes
-  every dirty net's wires off, and setup moved by 16.5 ps between two such passes (full-9). The ECO now
-  computes access points before that route opens, sets the wires of unchanged nets aside while it ends,
-  and routes without its own pin access, so that a pass routes only the nets that it changed; it also
-  reports how many of its threshold swaps' nets lost their wires. That sequence was tried on a small
-  routed design only; no pass on this block has run it yet, and the DRT-1231 stop of full-8b has not been
-  reproduced against it.
-- Release 1.1 has about 23,000 repair cells after placement, most of them hold buffers, on chains
-  ordered by position. With chains by clock gate the tree stage of pp-3 added 3,406 repair cells, 933 of
-  them hold buffers on scan inputs; the later stages' counts are not yet known.
+- Setup at SS on main: -14.1 ps in the sign-off and the flow (full-10), at 11 registers of the SINR
+  unit's first stage (`stage0_scaled`, `covariance_scaled`) launched by the report unit. Plan rr-3a
+  puts the SINR unit in the southwest corner and the report unit's cells east of the register file, so
+  these paths cross the block; the launch comes 54 ps later in the tree than the capture, and every
+  cell between the flops is SLVT already. The ECO sizes and swaps thresholds but does not buffer, and
+  a swap of the scan flops to SLVT was refused by the swap stage's hold check (runs/full_run.rst,
+  "full-10"). Release 1.1 met setup at +19.6 ps.
+- Starting utilization: 56.2% of the core at the start of global placement against 52%. The core was
+  sized from the synthesized netlist with plain flops (52.6% at the RTL freeze), and the scan stage
+  puts each flop's wider scan twin in its place before placement; `check_floorplan` now measures it on
+  `pdn.odb`, and `make ci` holds the check to this miss alone. The outline is fixed at the RTL freeze
+  and integration holds the LEF, so it stays.
+- The final netlist of full-10 has 136,056 cells, 18,993 more than synthesis: 4,017 hold buffers
+  (1,165 on scan inputs, 2,852 on functional inputs), the clock tree's 3,948 buffers and gates, and
+  the rest repair and port buffers; release 1.1 had 148,741.
+- The ECO's pass 0 met the DRT-1231 stop of full-8b again on an untouched scan-enable pin, and routed
+  at its second attempt with that pin's net rerouted; the cause of the stop is not known.
 - In the base plan's global placement the scan-enable buffer tree that `repair_design -pre_placement`
   builds joins flops of unrelated units and draws half of the SINR unit to the southwest corner. Plan
-  rr-3a still moves units (combiner beside H0, SINR unit, sorter and output west of the register file);
-  fencing them (pp-1, pp-2, pp-5) cost setup or the tree.
-- The sign-off's RTL comparison rests 156 of 58,448 compare points on 20,000 random cycles rather than
+  rr-3a still moves units (combiner beside H0, SINR unit, sorter and output west of the register file),
+  which gives full-10's setup miss; fencing them (pp-1, pp-2, pp-5) cost setup or the tree.
+- The sign-off's RTL comparison rests 157 of 58,448 compare points (full-10) on 20,000 random cycles rather than
   a proof (`u_capture.drain_left` among them), and compares with `scan_en` and `test_mode` at 0 only.
 - The history wrapper's posted-write forwarding is unreachable by the report order that the
   specification fixes, so mutant 9 survives; the forwarding stays.
@@ -175,7 +173,7 @@ Open (each miss stands in `signoff/pending` with its figure):
 | constraints/ | `func.sdc` and `shift.sdc`, in ps |
 | flow/ | Yosys and OpenROAD scripts, one a stage, driven by `flow/flow.mk`; own checks in `flow/checks/`, driven by `flow/checks.mk` |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
-| macro/ | the macro's LEF and Liberty models at SS and FF, generated by `make macro-views` from full-9s's final database |
+| macro/ | the macro's LEF and Liberty models at SS and FF, generated by `make macro-views` from full-10's final database |
 | runs/ | table of runs and a record of each run that decided something |
 
 ## Tools and commands
