@@ -441,7 +441,7 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
    * - pp-3
      - 2026-12-25
      - ed19b1d
-     - global route (plan rr-3a); its detailed route ended with the session, and full-10 repeats the run
+     - global route (plan rr-3a); its detailed route was stopped unfinished, and full-10 repeats the run
      - +8.0 (global route)
      - 0.0 (global route)
      - +10.0 (global route)
