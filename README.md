@@ -38,7 +38,9 @@ specification's own targets missed:
   figures of `make handoff-check`;
 - clock insertion at SS reaches 371.7 ps against 350 ps, which the top must balance (integration notes,
   Clock);
-- the register file's region ends 10.21 um from the lanes' cells against 5 um.
+- the register file's region ends 10.21 um from the lanes' cells against 5 um;
+- its floorplan check measured utilization before the scan stage (52.9%); its netlist is the one that
+  full-10 synthesized, whose starting utilization with scan flops is 56.2% against 52%.
 
 ## Release 1.0
 
