@@ -20,7 +20,8 @@ the lanes 0.06 um from the register file's region, and the final netlist has 136
 SINR unit's first stage, which the plan puts in the southwest corner, far from the report unit that
 drives them. The starting utilization, now measured after the scan stage, is 56.2% against 52%. Both
 misses stand in `signoff/pending`. The sign-off's record run on full-10 gave SIGNOFF FAIL (28 checks
-pass, slack fails), so main is not signed off; `macro/` holds full-10's views, whose LEF is release
+pass, slack fails), and a second record run at 607960f, with the setup row listed, SIGNOFF OPEN with
+the same figures; main is not signed off; `macro/` holds full-10's views, whose LEF is release
 1.1's byte for byte.
 
 ![Final database of full-10 (main at ec7d547), each unit's cells in their own colour by flow/scripts/unit_picture.py: input stage west, lanes in their region between the capture SRAMs C0 to C3 and the register file's region (dotted, middle), covariance sets in their region east of it below H0, combiner beside H0, history SRAMs H0 and H1 east; the SINR unit lies in the southwest corner and the sorter in the northwest, west of the lanes, and grey marks the flow's buffers and the clock tree](doc/layout.png)
