@@ -31,61 +31,6 @@ if {[string trim $messages] ne ""} {
 # signals up to M7, the clock from M4; M8 and M9 carry only the supply
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The scan-enable pins take their own first level of buffers, one for at most 24 registers under one clock
-# gate, or of one unit where no gate clocks them, in name order, each buffer in its registers' placement
-# group where they share one. The tree that repair_design builds before placement has no cell places to go
-# by, so its leaf buffers would each join registers of unrelated units, and global placement draws those
-# registers together: such buffers put half of the SINR unit beside the input stage, across the register
-# file from the report unit, which drives its first stage on single-cycle paths.
-proc group_scan_enable {block group_size master_name} {
-  set scan_enable [$block findNet scan_en]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$scan_enable eq "NULL" || $master eq "NULL"} {
-    utl::error FLW 23 "no net scan_en or no $master_name"
-  }
-  set groups [dict create]
-  foreach iterm [$scan_enable getITerms] {
-    if {[[$iterm getMTerm] getName] ne "SE"} continue
-    set inst [$iterm getInst]
-    set key [lindex [split [$inst getName] .] 0]
-    set clock [[$inst findITerm CLK] getNet]
-    if {$clock ne "NULL" && [$clock getFirstOutput] ne "NULL"} {
-      set driver [[$clock getFirstOutput] getInst]
-      if {[string match ICG* [[$driver getMaster] getName]]} {
-        set key [$driver getName]
-      }
-    }
-    dict lappend groups $key [list [$inst getName] $iterm]
-  }
-  set buffers 0
-  set pins 0
-  dict for {key members} $groups {
-    set members [lsort -index 0 $members]
-    for {set first 0} {$first < [llength $members]} {incr first $group_size} {
-      set chunk [lrange $members $first [expr {$first + $group_size - 1}]]
-      incr buffers
-      set buffer [odb::dbInst_create $block $master scan_en_group_$buffers]
-      set net [odb::dbNet_create $block scan_en_group_$buffers]
-      [$buffer findITerm A] connect $scan_enable
-      [$buffer findITerm Y] connect $net
-      set placement_groups {}
-      foreach member $chunk {
-        set iterm [lindex $member 1]
-        $iterm disconnect
-        $iterm connect $net
-        lappend placement_groups [[$iterm getInst] getGroup]
-        incr pins
-      }
-      set placement_groups [lsort -unique $placement_groups]
-      if {[llength $placement_groups] == 1 && [lindex $placement_groups 0] ne "NULL"} {
-        [lindex $placement_groups 0] addInst $buffer
-      }
-    }
-  }
-  utl::info FLW 24 "scan enable: $pins pins in [dict size $groups] groups on $buffers buffers"
-}
-group_scan_enable $block 24 BUFx4f_ASAP7_75t_L
-
 # A buffer at every port, and buffer trees on the nets of high fanout, scan_en and the reset among them.
 # Repair after placement alone strings one net's loads on a chain of buffers, which put 6 ns on scan_en.
 buffer_ports
