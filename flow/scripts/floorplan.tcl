@@ -132,11 +132,6 @@ foreach inst [$block getInsts] {
 # and the covariance sets east of it, where most of their cells lay in full-9; plan covariance has only the
 # latter. Plan rr-3c takes the band between the capture SRAMs for the combiner and the covariance sets, with
 # the lanes between them and the register file; cov-east is rr-3a with the combiner and SINR unit fenced.
-# The report unit exchanges single-cycle paths with the SINR unit (337 nets at the floorplan), the sorter (123)
-# and the output unit (39); with none of them fenced, rr-3a spread them over three corners of the die. Plan
-# rr-3a-band is rr-3a with these four units in one region in the band between the capture SRAMs; plan
-# rr-3a-east puts them in one region over the east column north of the covariance region, and the combiner,
-# which lay there, in the band.
 set plans {
   base {}
   rr-3c {
@@ -153,17 +148,6 @@ set plans {
   rr-3a {
     lanes {u_lane_*} {110.05 45.36 127.714 124.20}
     covariance {u_covariance.*} {185.438 24.57 221.40 82.08}
-  }
-  rr-3a-band {
-    lanes {u_lane_*} {110.05 45.36 127.714 124.20}
-    covariance {u_covariance.*} {185.438 24.57 221.40 82.08}
-    report {u_sinr.* u_report.* u_sorter.* u_output.*} {61.67 45.36 110.05 124.20}
-  }
-  rr-3a-east {
-    lanes {u_lane_*} {110.05 45.36 127.714 124.20}
-    covariance {u_covariance.*} {185.438 24.57 221.40 82.08}
-    combiner {u_combiner.*} {61.67 45.36 110.05 124.20}
-    report {u_sinr.* u_report.* u_sorter.* u_output.*} {185.438 82.35 252.072 168.48}
   }
   covariance {
     covariance {u_covariance.*} {185.438 24.57 221.40 82.08}
