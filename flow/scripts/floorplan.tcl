@@ -132,6 +132,11 @@ foreach inst [$block getInsts] {
 # and the covariance sets east of it, where most of their cells lay in full-9; plan covariance has only the
 # latter. Plan rr-3c takes the band between the capture SRAMs for the combiner and the covariance sets, with
 # the lanes between them and the register file; cov-east is rr-3a with the combiner and SINR unit fenced.
+# Plan rr-3a-west is rr-3a with the SINR, report, sorter and output units held west of the lanes' region:
+# they exchange single-cycle paths (337 nets between the report and SINR units, 123 with the sorter, 39 with
+# the output unit), most of their cells lie west in rr-3a's global placement, and without a region the rest
+# went east of the register file, whose region no other cell may cross. Plan rr-3a-west2 holds the SINR
+# and report units alone.
 set plans {
   base {}
   rr-3c {
@@ -148,6 +153,16 @@ set plans {
   rr-3a {
     lanes {u_lane_*} {110.05 45.36 127.714 124.20}
     covariance {u_covariance.*} {185.438 24.57 221.40 82.08}
+  }
+  rr-3a-west {
+    lanes {u_lane_*} {110.05 45.36 127.714 124.20}
+    covariance {u_covariance.*} {185.438 24.57 221.40 82.08}
+    west {u_sinr.* u_report.* u_sorter.* u_output.*} {1.08 1.08 110.05 168.48}
+  }
+  rr-3a-west2 {
+    lanes {u_lane_*} {110.05 45.36 127.714 124.20}
+    covariance {u_covariance.*} {185.438 24.57 221.40 82.08}
+    west {u_sinr.* u_report.*} {1.08 1.08 110.05 168.48}
   }
   covariance {
     covariance {u_covariance.*} {185.438 24.57 221.40 82.08}
