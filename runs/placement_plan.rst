@@ -210,3 +210,31 @@ SINR unit's (x 185.438 to 221.40 um, y 37.80 to 82.08 um) and drops the others. 
 at SS, and the tree stage's setup repair began at -66.2 ps on the report's issue logic. The tree split 35
 leaf nets over 50 ps of slew (up to 197.0 ps) and came out at 298.5 to 393.6 ps with 95.1 ps of skew,
 setup -38.6 ps. It is not in the flow's plans.
+
+Plans for the SINR unit's first stage
+-------------------------------------
+
+full-10 missed setup at SS at the SINR unit's first stage (runs/full_run.rst, "full-10"). In rr-3a's
+global placement the SINR unit had 5,990 cells west of the lanes' region and 495 east of the register
+file's, the report unit 2,250 and 821, the sorter 3,633 and 1,144, and the failing path of full-10's final
+database crossed the register file's region three times (report unit at x 194.6 um, SINR cells at x 191.1,
+126.3, 99.6, 191.1, 125.8 and the capturing register's buffer at 64.5 um). At the tree stage the path's
+launch was clocked at 341.1 ps and its capture at 285.7 ps, and the stage-0 gate's 115 registers spread
+from 285.7 to 319.7 ps. Each trial below ran in a clean clone from an empty build at eight threads.
+
+pp-6 (rr-3a-band, 4b365b9): rr-3a with the SINR, report, sorter and output units in one region in the band
+between the capture SRAMs (x 61.67 to 110.05 um, y 45.36 to 124.20 um). The units lay together (centroids
+within 20 um), placement read +6.8 ps at SS (worst inside the register file), and the tree stage 340.4 to
+378.2 ps of insertion at SS (skew 37.8 ps), FF 234.9 to 275.8 ps, setup +5.2 ps at ``u_sinr.covariance_scaled[1]``,
+hold at FF +8.8 ps; 33 leaf nets split over 50 ps of slew, the input stage's configuration registers pushed
+out of the band. Stopped in global routing.
+
+pp-7 (rr-3a-east, 4b365b9): the four units in one region over the east column north of the covariance
+region (x 185.438 to 252.072 um, y 82.35 to 168.48 um) and the combiner in the band. Global placement put
+the history unit's cells into the register file's region (centroid x 170.7 um), and placement stopped on
+DPL-0017 (``u_report.queue[1]``) after setup repair ended at -304.9 ps.
+
+pp-8 (943c6e7, plan rr-3a): the scan-enable pins given first-level buffers by clock gate before
+``repair_design -pre_placement`` (19,392 pins in 219 groups on 905 buffers; no leaf buffer then drove more
+than one unit, against 207 of 445 in rr-3a). The SINR unit still lay on both sides (5,132 west, 1,339
+east), and placement read -37.6 ps at SS at the same first-stage registers. Reverted (3e5f1e6).
