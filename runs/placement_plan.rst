@@ -238,3 +238,7 @@ pp-8 (943c6e7, plan rr-3a): the scan-enable pins given first-level buffers by cl
 ``repair_design -pre_placement`` (19,392 pins in 219 groups on 905 buffers; no leaf buffer then drove more
 than one unit, against 207 of 445 in rr-3a). The SINR unit still lay on both sides (5,132 west, 1,339
 east), and placement read -37.6 ps at SS at the same first-stage registers. Reverted (3e5f1e6).
+
+pp-9 (rr-3a-west, 1d6ca62): the four units in one region over the whole west of the lanes' region (x 1.08 to
+110.05 um, full height), and a variant with the SINR and report units alone. Global placement refused
+both: the cells of no region had only the room outside the regions, 236% full (GPL-0301).
