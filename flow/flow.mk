@@ -11,7 +11,7 @@ FLOW_MACRO_HALO ?= 2.16
 # Placement regions beside the register file's (floorplan.tcl). Plan rr-3a put the lanes' cells 0.06 um from
 # the register file's region and gave 302.7 to 326.6 ps of insertion at SS at the tree stage (pp-3), where
 # the plan of release 1.1 gave 318.9 to 345.2 ps (pp-0).
-FLOW_PLAN ?= rr-3a-sw
+FLOW_PLAN ?= rr-3a
 FLOW_SDC ?= flow/flow.sdc
 FLOW_PLACE_DENSITY ?= 0.60
 FLOW_HOLD_MARGIN ?= 10

@@ -146,9 +146,6 @@ set cells_before [llength [$block getInsts]]
 repair_timing -setup -repair_tns 100 -setup_margin $::env(FLOW_SETUP_MARGIN) -sequence "vt_swap,sizeup,swap" \
   -skip_buffer_removal -skip_buffering -skip_gate_cloning
 repair_timing -setup -repair_tns 100 -setup_margin $::env(FLOW_SETUP_MARGIN)
-# useful skew for the groups that repair left under half the margin (balance.tcl), then hold
-set skew_lines [skew_for_setup [expr {$::env(FLOW_SETUP_MARGIN) / 2.0}] $::env(FLOW_SETUP_MARGIN) 6]
-estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
 legalize
@@ -197,7 +194,6 @@ puts $report "clock buffers and gates $clock_cells, repair cells $repair_cells"
 puts $report [join [cell_report_lines] \n]
 puts $report [join $split_lines \n]
 puts $report [join $balance \n]
-puts $report [join $skew_lines \n]
 
 write_latencies $report {ss ff}
 puts $report [format "setup ss: wns %.1f ps, tns %.1f ps" [worst_slack -corner ss -max] [total_negative_slack -corner ss -max]]

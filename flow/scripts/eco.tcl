@@ -13,7 +13,10 @@ set block [ord::get_db_block]
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# The scan flops (SDFH) may take their SLVT flavour or a larger drive here, since hold is repaired in the same
+# pass; no other sequential cell is used. Without them the launching register of a path whose every other cell
+# is SLVT already cannot be made faster.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -132,12 +132,6 @@ foreach inst [$block getInsts] {
 # and the covariance sets east of it, where most of their cells lay in full-9; plan covariance has only the
 # latter. Plan rr-3c takes the band between the capture SRAMs for the combiner and the covariance sets, with
 # the lanes between them and the register file; cov-east is rr-3a with the combiner and SINR unit fenced.
-# Plans rr-3a-sw and rr-3a-sw4 are rr-3a with the SINR and report units, and with them the sorter and output
-# unit in rr-3a-sw4, held in the southwest below the band between the capture SRAMs, where rr-3a's global
-# placement put most of the SINR unit: the report unit exchanges single-cycle paths with the SINR unit (337
-# nets at the floorplan), the sorter (123) and the output unit (39), and without a region the units lay on
-# both sides of the register file's region, which no other cell may cross. A region that takes the whole west
-# leaves the cells of no region too little room (GPL-0301).
 set plans {
   base {}
   rr-3c {
@@ -154,16 +148,6 @@ set plans {
   rr-3a {
     lanes {u_lane_*} {110.05 45.36 127.714 124.20}
     covariance {u_covariance.*} {185.438 24.57 221.40 82.08}
-  }
-  rr-3a-sw {
-    lanes {u_lane_*} {110.05 45.36 127.714 124.20}
-    covariance {u_covariance.*} {185.438 24.57 221.40 82.08}
-    southwest {u_sinr.* u_report.*} {1.08 1.08 110.05 45.36}
-  }
-  rr-3a-sw4 {
-    lanes {u_lane_*} {110.05 45.36 127.714 124.20}
-    covariance {u_covariance.*} {185.438 24.57 221.40 82.08}
-    southwest {u_sinr.* u_report.* u_sorter.* u_output.*} {1.08 1.08 110.05 59.94}
   }
   covariance {
     covariance {u_covariance.*} {185.438 24.57 221.40 82.08}
