@@ -242,3 +242,23 @@ east), and placement read -37.6 ps at SS at the same first-stage registers. Reve
 pp-9 (rr-3a-west, 1d6ca62): the four units in one region over the whole west of the lanes' region (x 1.08 to
 110.05 um, full height), and a variant with the SINR and report units alone. Global placement refused
 both: the cells of no region had only the room outside the regions, 236% full (GPL-0301).
+
+pp-10 (rr-3a-sw and rr-3a-sw4, 2e91056): rr-3a with the SINR and report units (rr-3a-sw), or with them the
+sorter and output unit (rr-3a-sw4), in a region in the southwest below the band (x 1.08 to 110.05 um, y
+1.08 to 45.36 um, or to 59.94 um for rr-3a-sw4), where rr-3a put most of the SINR unit. The cells of no
+region filled 82.6% and 85.1% of the room left to them. Both units lay wholly west, but in rr-3a-sw the
+sorter (1,562 cells east) and output unit (501 east) went across the register file instead. Placement
+repair read -262.3 ps at ``u_sinr.form_sums`` and ended at -73.9 ps in rr-3a-sw, whose legalization then
+stopped on DPL-0017 (``u_sinr.covariance_digits[42]``); rr-3a-sw4's first repair ended at -156.7 ps
+(``u_output.head_beat[16]``) and the run was stopped. The SINR unit's ``form_sums`` paths come from the
+east side of the die, so with the report unit the SINR unit has single-cycle partners on both sides of the
+register file's region.
+
+Tree-stage useful skew, tried on full-10's tree database in a session of its own (1d6ca62's
+``skew_for_setup``, not in the flow): the groups under 20 ps of setup slack were the SINR unit's stage-0
+and covariance gates (115 and 76 registers, +9.2 and +8.3 ps in, +89.1 and +67.1 ps out), whose latest
+registers (319.7 and 319.1 ps) lay within 7 ps of the tree's latest insertion (326.6 ps), so no buffer fit
+without raising insertion. With a 40 ps threshold and no insertion bound it delayed 47 groups by one buffer
+each, took setup to +28.3 ps and hold at FF to -16.9 ps, in 1,022 s. Between the report unit's launching
+register (341.1 ps late arrival) and the failing capture (285.7 ps early arrival) about 30 ps is the 5%
+on-chip variation on the tree's unshared part and 25 ps the tree's own skew.
