@@ -486,3 +486,63 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - 136,056
      - 20,504
      - full_run.rst
+   * - pp-6
+     - 2026-12-25
+     - ed19b1d
+     - tree stage (plan rr-3a-band), stopped in global routing
+     - +5.2 (tree stage)
+     - 0.0 (tree stage)
+     - +8.8 (tree stage)
+     - n/a
+     - n/a
+     - 137,933
+     - not counted
+     - placement_plan.rst
+   * - pp-7
+     - 2026-12-25
+     - ed19b1d
+     - placement (plan rr-3a-east), DPL-0017
+     - -304.9 (placement repair)
+     - not reached
+     - not reached
+     - n/a
+     - n/a
+     - not counted
+     - not counted
+     - placement_plan.rst
+   * - pp-8
+     - 2026-12-25
+     - ed19b1d
+     - placement (scan-enable buffers by clock gate), stopped
+     - -37.6 (placement)
+     - -1,103.3 (placement)
+     - not timed
+     - n/a
+     - n/a
+     - not counted
+     - not counted
+     - placement_plan.rst
+   * - pp-9
+     - 2026-12-25
+     - ed19b1d
+     - global placement (plan rr-3a-west), GPL-0301
+     - not reached
+     - not reached
+     - not reached
+     - n/a
+     - n/a
+     - not counted
+     - not counted
+     - placement_plan.rst
+   * - pp-10
+     - 2026-12-25
+     - ed19b1d
+     - placement (plans rr-3a-sw, rr-3a-sw4), DPL-0017 and stopped
+     - -73.9 and -156.7 (placement repair)
+     - not reached
+     - not reached
+     - n/a
+     - n/a
+     - not counted
+     - not counted
+     - placement_plan.rst
