@@ -262,3 +262,11 @@ without raising insertion. With a 40 ps threshold and no insertion bound it dela
 each, took setup to +28.3 ps and hold at FF to -16.9 ps, in 1,022 s. Between the report unit's launching
 register (341.1 ps late arrival) and the failing capture (285.7 ps early arrival) about 30 ps is the 5%
 on-chip variation on the tree's unshared part and 25 ps the tree's own skew.
+
+pp-11 (plan rr-3a-e2, tried on a branch of 3f05f4d that did not land; its regions are given here in full):
+the lanes' region of rr-3a, the combiner in the band (x 61.67 to 110.05 um, y 45.36 to 124.20 um), the
+covariance sets east of H0 (x 215.224 to 252.072 um, y 87.48 to 168.48 um) and the SINR and report units
+between the register file and H1 (x 185.438 to 221.40 um, y 1.08 to 82.08 um). The cells of no region
+filled 97.2% of their room; the SINR and report units lay wholly east, but the history unit split (3,816
+cells west of the lanes' region), as did the sorter (3,578 west, 1,197 east) and the output unit.
+Placement repair ended at -61.5 ps at ``u_output.skid_beat[14]``, and the run was stopped at the tree stage.
