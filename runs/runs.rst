@@ -546,3 +546,15 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - not counted
      - not counted
      - placement_plan.rst
+   * - pp-11
+     - 2026-12-25
+     - ed19b1d
+     - placement (plan rr-3a-e2), stopped at the tree stage
+     - -61.5 (placement repair)
+     - -1,017.2 (placement repair)
+     - not timed
+     - n/a
+     - n/a
+     - not counted
+     - not counted
+     - placement_plan.rst
