@@ -62,7 +62,7 @@ own straps must keep clear of the M8 via landings that the LEF lists as obstruct
 The specification's static IR-drop limit of 3% of the supply a rail is the block's own, measured from
 its M8 and M9 pins at the nominal supply. The top's drop from its bumps to these pins adds to it, so the
 chip's budget must keep that part within what is left. For the analysis each 256 x 64 SRAM is taken at
-3 mW and each 256 x 128 at 5 mW. Run full-10 gave a worst static drop of 1.28% on VDD (8.99 mV, at
+3 mW and each 256 x 128 at 5 mW. Run full-10e gave a worst static drop of 1.28% on VDD (8.99 mV, at
 capture SRAM C1) and 1.29% on VSS (9.01 mV, at capture SRAM C0).
 
 Clock
@@ -87,17 +87,17 @@ against these figures.
      - 291.1
      - 339.3
      - 48.2
-     - clock-tree check of run full-10
+     - clock-tree check of run full-10e
    * - FF
      - 200.7
      - 247.7
      - 47.0
-     - clock-tree check of run full-10
+     - clock-tree check of run full-10e
    * - TT
      - 232.9
      - 278.5
      - 45.5
-     - clock-tree check of run full-10
+     - clock-tree check of run full-10e
 
 The specification caps insertion at 350 ps and skew at 80 ps, and every corner meets both; the
 latest sink at each corner is a register of the register file's energy bank. Release 1.1 (run full-9s)
@@ -189,7 +189,7 @@ Scan
 ----
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, with 1,199 or 1,200 flops each (run
-full-10, 19,187 scan flops). They are stitched after global placement: the flops are grouped by the
+full-10e, 19,187 scan flops). They are stitched after global placement: the flops are grouped by the
 clock gate that clocks them, the groups ordered west to east by their centre, each group's flops taken
 in a serpentine, and the sequence cut into sixteen, so that a chain crosses from one gate's flops to
 another's only 205 times in all. The flops have only a QN output, so a chain with an odd count
@@ -265,7 +265,7 @@ and times the model in a netlist of its own against the final database with its 
 setup and hold of ``s_axis_re_tdata[0]`` and ``m_axis_rpt_tready`` and the clock-to-output delay of
 ``m_axis_rpt_tdata[0]`` and ``s_axis_re_tready``, each with the other ports' delays left out and without
 uncertainty or derates, with ``core_clk`` ideal and a BUFx2_ASAP7_75t_L on the block's inputs. They must
-agree within 2 ps or 1% of the block's figure, whichever is larger. On run full-10's final database:
+agree within 2 ps or 1% of the block's figure, whichever is larger. On run full-10e's final database:
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +301,7 @@ agree within 2 ps or 1% of the block's figure, whichever is larger. On run full-
      - 363.6
      - 363.0
    * - clock to ``s_axis_re_tready``
-     - 598.4
+     - 598.5
      - 598.1
      - 387.5
      - 387.2
@@ -320,11 +320,10 @@ The fakeram SRAM models have one Liberty view for every corner, so SRAM timing, 
 drop that rests on it are estimates. The SDC takes 10% either way on the SRAMs to cover this. The clock
 insertion figures include the SRAM clock pins, whose load comes from the same models.
 
-These notes describe the views in ``macro/`` from run full-10, whose LEF is release 1.1's byte for
-byte. The sign-off command does not sign full-10 off: setup at SS in the functional mode misses by
-14.1 ps at 11 registers of the SINR unit's first stage, while hold, slew, clock slew, static IR drop,
-DRC, LVS and equivalence pass in both modes at SS, TT and FF (hold at FF +10.0 ps). The specification's
-starting utilization of 52% is missed too (56.2% with scan flops), on the outline that it fixed.
-Release 1.1 (tag ``v1.1``, run full-9s) is the signed-off hand-off, with setup at SS +19.6 ps and hold
-at FF +6.3 ps, clock insertion at SS of 371.7 ps against the 350 ps cap, and the register file's region
-10.21 um from the lanes' cells against 5 um; its notes stand at that tag.
+These notes describe the views in ``macro/`` from run full-10e, whose LEF is release 1.1's byte for
+byte. The sign-off command signs full-10e off in both modes at SS, TT and FF (setup at SS +3.3 ps in the
+functional mode, hold at FF +10.0 ps). The specification's starting utilization of 52% is missed (56.2%
+with scan flops), on the outline that it fixed. Release 1.1 (tag ``v1.1``, run full-9s) is the last
+release, with setup at SS +19.6 ps and hold at FF +6.3 ps, clock insertion at SS of 371.7 ps against
+the 350 ps cap, and the register file's region 10.21 um from the lanes' cells against 5 um; its notes
+stand at that tag.

@@ -558,3 +558,15 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - not counted
      - not counted
      - placement_plan.rst
+   * - full-10e
+     - 2026-12-25
+     - ed19b1d
+     - sign-off (full-10's layout, ECO with scan flops free to change), SIGNOFF PASS
+     - +3.3 (sign-off)
+     - 0.0 (sign-off)
+     - +10.0 (sign-off)
+     - none, 39.02% (full-10's global route)
+     - clean
+     - 136,049
+     - 20,504
+     - full_run.rst

@@ -11,20 +11,20 @@ on it in both modes at SS, TT and FF (runs/full_run.rst, "full-9s"), with two of
 own targets missed (clock insertion 371.7 ps at SS, the register file's region 10.21 um from the
 lanes).
 
-Main has moved on, and its whole run from an empty build, full-10 (`make gds handoff` in a clean clone
-of acf67c5, the swap stage and after it at ec7d547, sign-off and own checks at ec7d547; runs/full_run.rst,
-"full-10"), gives the figures below. Plan rr-3a, scan chains by clock gate and setup repair by SLVT
-before buffering close both of release 1.1's misses: clock insertion 339.3 ps at SS (skew 48.2 ps),
-the lanes 0.06 um from the register file's region, and the final netlist has 136,056 cells against
-148,741. Every sign-off check passes but one: setup at SS misses by 14.1 ps at 11 registers of the
-SINR unit's first stage, which the plan puts in the southwest corner, far from the report unit that
-drives them. The starting utilization, now measured after the scan stage, is 56.2% against 52%. Both
-misses stand in `signoff/pending`. The sign-off's record run on full-10 gave SIGNOFF FAIL (28 checks
-pass, slack fails), and a second record run at 607960f, with the setup row listed, SIGNOFF OPEN with
-the same figures; main is not signed off; `macro/` holds full-10's views, whose LEF is release
-1.1's byte for byte.
+Main's flow is signed off too: run full-10e (`make signoff THREADS=8` in a clean clone of 3f05f4d
+on full-10's build, whose stages through the detailed route it kept by their hashes, then `make
+macro-views` and `make signoff-checks` at 76f94cc; runs/full_run.rst, "full-10e") gives `SIGNOFF PASS
+sharpbill_bre: 29 passed` in its record run, with the figures below. Plan rr-3a, scan chains by clock
+gate and setup repair by SLVT before buffering close both of release 1.1's misses: clock insertion 339.3
+ps at SS (skew 48.2 ps), the lanes 0.06 um from the register file's region, and the final netlist has
+136,049 cells against 148,741. Setup at SS passes by 3.3 ps: the ECO may now give a scan flop its SLVT
+flavour or a larger drive, and it did so for the report unit's registers that launch the SINR unit's
+first stage, which the plan still puts across the register file from them. The starting utilization,
+measured after the scan stage, is 56.2% against 52%, the one own target missed, listed in
+`signoff/pending`. `macro/` holds full-10e's views, whose LEF is release 1.1's byte for byte. No release
+has been made from main.
 
-![Final database of full-10 (main at ec7d547), each unit's cells in their own colour by flow/scripts/unit_picture.py: input stage west, lanes in their region between the capture SRAMs C0 to C3 and the register file's region (dotted, middle), covariance sets in their region east of it below H0, combiner beside H0, history SRAMs H0 and H1 east; the SINR unit lies in the southwest corner and the sorter in the northwest, west of the lanes, and grey marks the flow's buffers and the clock tree](doc/layout.png)
+![Final database of full-10e (main at 3f05f4d), each unit's cells in their own colour by flow/scripts/unit_picture.py: input stage west, lanes in their region between the capture SRAMs C0 to C3 and the register file's region (dotted, middle), covariance sets in their region east of it below H0, combiner beside H0, history SRAMs H0 and H1 east; the SINR unit lies in the southwest corner with part of it east of the register file, the sorter in the northwest, and grey marks the flow's buffers and the clock tree](doc/layout.png)
 
 ## Release 1.1
 
@@ -59,47 +59,48 @@ an unsigned block:
 
 ## Targets and results
 
-Figures name the run that gave them; runs are listed in `runs/runs.rst`. Figures after synthesis are
-full-10's: `make gds handoff` in a clean clone of acf67c5 from an empty build, the swap stage and the
-stages after it again at ec7d547, then `make signoff-checks` (sign-off with `--record`, own checks,
-hand-off check) at ec7d547 on that build (runs/full_run.rst, "full-10"). Function figures are from
-`make function` on 1f9ec6b (run fn-4), and the bench, coverage and mutant figures agree with full-10's
-sign-off run. Release 1.1's figures are in runs/full_run.rst, "full-9s".
+Figures name the run that gave them; runs are listed in `runs/runs.rst`. Figures from synthesis to the
+detailed route are full-10's (`make gds handoff` in a clean clone of acf67c5 from an empty build;
+runs/full_run.rst, "full-10"); figures from the ECO on are full-10e's, which kept those stages by their
+hashes and redid the ECO and every stage after it at 3f05f4d, then ran `make signoff-checks` (sign-off
+with `--record`, own checks, hand-off check) at 76f94cc (runs/full_run.rst, "full-10e"). Function
+figures are from `make function` on 1f9ec6b (run fn-4), and the bench, coverage and mutant figures agree
+with full-10e's sign-off run. Release 1.1's figures are in runs/full_run.rst, "full-9s".
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| REs accepted a cycle, sustained | at least 4 | 4.000 | bench `case=workload`, fn-4 and full-10 sign-off |
-| report latency, worst report (24 pairs) | at most 300 cycles | 125 cycles | bench `case=workload`, fn-4 and full-10 sign-off |
-| bench runs on the RTL | all pass | 14 of 14 items | full-10 sign-off |
-| bench runs on the synthesized and final netlists | all pass | 22 of 22 | full-10 sign-off (gatesim) |
-| line and branch coverage | at least 90% | 100% lines (1,793 of 1,793), 99.5% branches (579 of 582) | full-10 sign-off |
-| mutants, all modules and control logic | at least 85% | 96.7% all, 95% control; survivors 9 (history forwarding, unreachable by the report order) and 108 (combiner, proved equivalent by `make combiner-mutant`) | full-10 sign-off |
-| control outputs known after reset (Icarus, four-state) | no X or Z | passed (18,962 cycles after reset, capture case) | full-10 own checks |
-| scan shift through every chain, final netlist | all chains | 16 of 16, 1,199 to 1,200 flops | full-10 own checks |
-| SLVT share | at most 35% | 6.20% | full-10 own checks |
-| register-file ports at SS (first deliverable) | met, every read and write port | sum banks: stream 0 entry read +150.5 ps, stream 1 entry read +55.5 ps, report read +27.2 ps, sum writes +22.2 and +23.5 ps; previous-estimate bank: reads +41.9 and +72.8 ps, writes +64.7 and +44.4 ps | full-10 own checks |
-| register file in one region beside the lanes (second deliverable) | yes, within 5 um | every cell inside; the lanes' cells end 0.06 um west of the region | full-10 own checks |
+| REs accepted a cycle, sustained | at least 4 | 4.000 | bench `case=workload`, fn-4 and full-10e sign-off |
+| report latency, worst report (24 pairs) | at most 300 cycles | 125 cycles | bench `case=workload`, fn-4 and full-10e sign-off |
+| bench runs on the RTL | all pass | 14 of 14 items | full-10e sign-off |
+| bench runs on the synthesized and final netlists | all pass | 22 of 22 | full-10e sign-off (gatesim) |
+| line and branch coverage | at least 90% | 100% lines (1,793 of 1,793), 99.5% branches (579 of 582) | full-10e sign-off |
+| mutants, all modules and control logic | at least 85% | 96.7% all, 95% control; survivors 9 (history forwarding, unreachable by the report order) and 108 (combiner, proved equivalent by `make combiner-mutant`) | full-10e sign-off |
+| control outputs known after reset (Icarus, four-state) | no X or Z | passed (18,962 cycles after reset, capture case) | full-10e own checks |
+| scan shift through every chain, final netlist | all chains | 16 of 16, 1,199 to 1,200 flops | full-10e own checks |
+| SLVT share | at most 35% | 6.19% | full-10e own checks |
+| register-file ports at SS (first deliverable) | met, every read and write port | sum banks: stream 0 entry read +150.7 ps, stream 1 entry read +55.8 ps, report read +30.7 ps, sum writes +22.1 and +24.4 ps; previous-estimate bank: reads +41.8 and +72.2 ps, writes +64.7 and +44.3 ps | full-10e own checks |
+| register file in one region beside the lanes (second deliverable) | yes, within 5 um | every cell inside; the lanes' cells end 0.06 um west of the region | full-10e own checks |
 | cells at synthesis | about 50,000 estimated; planned size by unit in the specification (Size) | 117,063 | full-10 synthesis |
 | outline | 1.5:1, die 42,900 to 42,925 um2 | core 250.992 x 167.400 um, die 253.152 x 169.560 um (42,924.5 um2) | full-10 floorplan |
 | starting utilization | 52% | 56.2% at the start of global placement, with scan flops (missed; 52.9% with the synthesized flops) | full-10 check_floorplan on pdn.odb |
 | setup slack at SS after placement | within 45 ps of the period | +37.6 ps | full-10 placement |
 | setup and hold after the clock tree | met | setup at SS +8.3 ps, hold at FF +10.0 ps | full-10 tree stage |
-| clock insertion, every sink | at most 350 ps at every corner | SS 339.3 ps, FF 247.7 ps, TT 278.5 ps | full-10 own checks |
-| clock skew | at most 80 ps | SS 48.2 ps, FF 47.0 ps, TT 45.5 ps | full-10 own checks |
+| clock insertion, every sink | at most 350 ps at every corner | SS 339.3 ps, FF 247.7 ps, TT 278.5 ps | full-10e own checks |
+| clock skew | at most 80 ps | SS 48.2 ps, FF 47.0 ps, TT 45.5 ps | full-10e own checks |
 | global routing overflow | none | none, 39.02% of tracks | full-10 |
-| detailed routing | no violation | router 0 after the route and each ECO pass | full-10 |
-| setup at SS, flow's extraction | met | -14.1 ps at 11 endpoints (missed; -15.7 ps before the swap stage) | full-10 final stage |
-| hold at FF, flow's extraction | met | +10.0 ps | full-10 final stage |
-| setup and hold, sign-off | met at every corner and mode | setup -14.1 ps at SS (missed, `func`, 11 endpoints, -80.8 ps in all), +97.7 ps at TT, +136.3 ps at FF; hold +10.0 ps at FF, +17.4 at TT, +31.1 at SS (`func`; `shift` alike or better) | full-10 sign-off |
-| slew | at most 320 ps | passed, worst 297 ps at SS (317 ps at FF) | full-10 sign-off |
-| DRC | clean | passed | full-10 sign-off |
-| LVS, equivalence with synthesis and RTL | pass | pass | full-10 sign-off |
-| IR drop, static | at most 3% | VDD 1.28%, VSS 1.29% | full-10 sign-off |
-| power at TT | recorded, goals checked | 99.45 mW; goals passed | full-10 sign-off |
-| clock slew | at most 60 ps | 45.9 ps at TT | full-10 sign-off |
-| hand-off views (LEF, Liberty SS and FF) | rebuilt equal to the committed ones | equal; the LEF is release 1.1's | full-10 sign-off (rebuilt) |
-| hand-off model against the block, SS and FF | within 2 ps or 1% | 12 of 12 figures, worst -0.5 ps | full-10 handoff-check |
-| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL in the record run: 28 checks pass, slack fails (setup at SS); `make signoff-checks` ends "make signoff failed: signoff check-floorplan", every other own check and the hand-off check passing | full-10 |
+| detailed routing | no violation | router 0 after the route and each kept ECO pass | full-10 (route), full-10e (ECO) |
+| setup at SS, flow's extraction | met | +3.3 ps (+3.3 ps before the swap stage) | full-10e final stage |
+| hold at FF, flow's extraction | met | +10.0 ps | full-10e final stage |
+| setup and hold, sign-off | met at every corner and mode | setup +3.3 ps at SS (`func`, `u_report.report_start` to `u_sinr.covariance_scaled[32]`), +98.4 ps at TT, +136.9 ps at FF; hold +10.0 ps at FF, +17.4 at TT, +31.1 at SS (`func`; `shift` alike or better) | full-10e sign-off |
+| slew | at most 320 ps | passed, worst 297 ps at SS (317 ps at FF) | full-10e sign-off |
+| DRC | clean | passed | full-10e sign-off |
+| LVS, equivalence with synthesis and RTL | pass | pass | full-10e sign-off |
+| IR drop, static | at most 3% | VDD 1.28%, VSS 1.29% | full-10e sign-off |
+| power at TT | recorded, goals checked | 99.45 mW; goals passed | full-10e sign-off |
+| clock slew | at most 60 ps | 45.9 ps at TT | full-10e sign-off |
+| hand-off views (LEF, Liberty SS and FF) | rebuilt equal to the committed ones | equal; the LEF is release 1.1's | full-10e sign-off (rebuilt) |
+| hand-off model against the block, SS and FF | within 2 ps or 1% | 12 of 12 figures, worst -0.5 ps | full-10e handoff-check |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS in the record run, 29 checks passed; `make signoff-checks` ends "make signoff failed: check-floorplan" (the listed starting utilization), every other own check and the hand-off check passing | full-10e |
 
 ## Status
 
@@ -116,50 +117,52 @@ Closed:
   on the synthesized and stitched netlists (`make gatesim-test-mode`, runs/test_mode_gates.rst);
 - constraints for the `func` and `shift` modes; the flow through global placement, the floorplan check,
   the four-state check and the early sign-off run in CI;
-- the whole flow to GDS on the frozen outline. Release 1.1 (full-9s) is signed off by the sign-off
-  command in both modes at every corner. On main, full-10 passes every sign-off check but setup at SS
-  (setup at TT and FF, hold, slew, clock slew, static IR drop, DRC, LVS and equivalence pass). The ECO
-  runs as passes on their own extraction (`flow/scripts/eco.sh`) and routes only the nets that a pass
-  changed (full-10: 625 nets in pass 1, no router violation), and the swap stage after it
-  (`flow/scripts/swap.tcl`, `swap_apply.tcl`) moves cells of paths within 20 ps of the period to their
-  SLVT flavour in place, routing nothing and checking that every wire stays (`make swap-fault` shows the
-  check refusing a wider master and a net without wires; on full-10 it refused a sizing that the
-  first session chose, and the first session now leaves such changes out);
-- clock insertion and skew at every sink (full-10: SS 339.3 ps, skew 48.2 ps; FF 247.7 ps, skew
+- the whole flow to GDS on the frozen outline. Release 1.1 (full-9s) and main's full-10e are signed
+  off by the sign-off command in both modes at every corner. The ECO runs as passes on their own
+  extraction (`flow/scripts/eco.sh`), may give scan flops their SLVT flavour or a larger drive with hold
+  repaired in the same pass, and routes only the nets that a pass changed (full-10e: 633 nets in pass
+  1, no router violation); the swap stage after it (`flow/scripts/swap.tcl`, `swap_apply.tcl`) moves
+  cells of paths within 20 ps of the period to their SLVT flavour in place, routing nothing and checking
+  that every wire stays (`make swap-fault` shows the check refusing a wider master and a net without
+  wires);
+- setup at SS on main: +3.3 ps in the sign-off and the flow (full-10e), where full-10 missed by 14.1 ps
+  at 11 registers of the SINR unit's first stage. The ECO took the report unit's launching registers
+  (`pair_sums[17]`, `pair_sums[24]`, `report_start`) and four others to SLVT and nine register-file
+  entry registers to SDFHx2 (runs/full_run.rst, "full-10e");
+- clock insertion and skew at every sink (full-10e: SS 339.3 ps, skew 48.2 ps; FF 247.7 ps, skew
   47.0 ps), closed by plan rr-3a and scan chains ordered by clock gate after four tree attempts
   (runs/clock_tree.rst) and six placement plans (runs/placement_plan.rst);
 - the register file in one region beside the lanes (second deliverable): every cell inside, the lanes'
-  cells 0.06 um west of it (full-10);
+  cells 0.06 um west of it (full-10e);
 - the register file's read and write ports at SS, all with positive slack (first deliverable), the
-  previous-estimate bank's two read and two write ports among them since c904278 (full-10: +22.2 ps
+  previous-estimate bank's two read and two write ports among them since c904278 (full-10e: +22.1 ps
   worst, a sum write);
 - the hand-off views, built by `make handoff` from the final database, with the LEF and both Liberty
-  models committed in `macro/` (full-10's; the LEF equals release 1.1's), equal to the rebuilt ones and
-  in agreement with the block on all 12 figures of `make handoff-check` (full-10).
+  models committed in `macro/` (full-10e's; the LEF equals release 1.1's), equal to the rebuilt ones and
+  in agreement with the block on all 12 figures of `make handoff-check` (full-10e).
 
 Open (each miss stands in `signoff/pending` with its figure):
-- Setup at SS on main: -14.1 ps in the sign-off and the flow (full-10), at 11 registers of the SINR
-  unit's first stage (`stage0_scaled`, `covariance_scaled`) launched by the report unit. Plan rr-3a
-  puts the SINR unit in the southwest corner and the report unit's cells east of the register file, so
-  these paths cross the block; the launch comes 54 ps later in the tree than the capture, and every
-  cell between the flops is SLVT already. The ECO sizes and swaps thresholds but does not buffer, and
-  a swap of the scan flops to SLVT was refused by the swap stage's hold check (runs/full_run.rst,
-  "full-10"). Release 1.1 met setup at +19.6 ps.
 - Starting utilization: 56.2% of the core at the start of global placement against 52%. The core was
   sized from the synthesized netlist with plain flops (52.6% at the RTL freeze), and the scan stage
   puts each flop's wider scan twin in its place before placement; `check_floorplan` now measures it on
   `pdn.odb`, and `make ci` holds the check to this miss alone. The outline is fixed at the RTL freeze
   and integration holds the LEF, so it stays.
-- The final netlist of full-10 has 136,056 cells, 18,993 more than synthesis: 4,017 hold buffers
-  (1,165 on scan inputs, 2,852 on functional inputs), the clock tree's 3,948 buffers and gates, and
+- The placement plan still stretches the SINR unit's first stage: plan rr-3a leaves part of the SINR
+  unit, report unit and sorter east of the register file's region and the rest west of it, so the
+  report unit's single-cycle paths into the SINR unit cross the region (full-10's worst crossed it three
+  times), and the capture comes about 55 ps before the launch in the tree (25 ps of skew, 30 ps of
+  on-chip variation). full-10e meets setup there by 3.3 ps through faster launching registers, not by
+  a shorter path. Seven plans that held these units on one side (runs/placement_plan.rst, pp-6 to
+  pp-11) cost more setup, the tree's insertion or legalization: the SINR unit has single-cycle partners
+  on both sides (the report unit, and the east side's source of its `form_sums`), and a region leaves
+  the cells of no region too little room. The scan-enable tree by clock gate (pp-8) did not keep the
+  unit whole either.
+- The final netlist of full-10e has 136,049 cells, 18,986 more than synthesis: 4,019 hold buffers
+  (1,167 on scan inputs, 2,852 on functional inputs), the clock tree's 3,948 buffers and gates, and
   the rest repair and port buffers; release 1.1 had 148,741.
 - The ECO's pass 0 met the DRT-1231 stop of full-8b again on an untouched scan-enable pin, and routed
   at its second attempt with that pin's net rerouted; the cause of the stop is not known.
-- In the base plan's global placement the scan-enable buffer tree that `repair_design -pre_placement`
-  builds joins flops of unrelated units and draws half of the SINR unit to the southwest corner. Plan
-  rr-3a still moves units (combiner beside H0, SINR unit, sorter and output west of the register file),
-  which gives full-10's setup miss; fencing them (pp-1, pp-2, pp-5) cost setup or the tree.
-- The sign-off's RTL comparison rests 157 of 58,448 compare points (full-10) on 20,000 random cycles rather than
+- The sign-off's RTL comparison rests 158 of 58,448 compare points (full-10e) on 20,000 random cycles rather than
   a proof (`u_capture.drain_left` among them), and compares with `scan_en` and `test_mode` at 0 only.
 - The history wrapper's posted-write forwarding is unreachable by the report order that the
   specification fixes, so mutant 9 survives; the forwarding stays.
@@ -176,7 +179,7 @@ Open (each miss stands in `signoff/pending` with its figure):
 | constraints/ | `func.sdc` and `shift.sdc`, in ps |
 | flow/ | Yosys and OpenROAD scripts, one a stage, driven by `flow/flow.mk`; own checks in `flow/checks/`, driven by `flow/checks.mk` |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
-| macro/ | the macro's LEF and Liberty models at SS and FF, generated by `make macro-views` from full-10's final database |
+| macro/ | the macro's LEF and Liberty models at SS and FF, generated by `make macro-views` from full-10e's final database |
 | runs/ | table of runs and a record of each run that decided something |
 
 ## Tools and commands
