@@ -254,7 +254,7 @@ stopped on DPL-0017 (``u_sinr.covariance_digits[42]``); rr-3a-sw4's first repair
 east side of the die, so with the report unit the SINR unit has single-cycle partners on both sides of the
 register file's region.
 
-Tree-stage useful skew, tried on full-10's tree database in a session of its own (1d6ca62's
+Tree-stage useful skew, tried on full-10's tree database in an OpenROAD run of its own (1d6ca62's
 ``skew_for_setup``, not in the flow): the groups under 20 ps of setup slack were the SINR unit's stage-0
 and covariance gates (115 and 76 registers, +9.2 and +8.3 ps in, +89.1 and +67.1 ps out), whose latest
 registers (319.7 and 319.1 ps) lay within 7 ps of the tree's latest insertion (326.6 ps), so no buffer fit
