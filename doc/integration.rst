@@ -321,9 +321,10 @@ drop that rests on it are estimates. The SDC takes 10% either way on the SRAMs t
 insertion figures include the SRAM clock pins, whose load comes from the same models.
 
 These notes describe the views in ``macro/`` from run full-10e, whose LEF is release 1.1's byte for
-byte. The sign-off command signs full-10e off in both modes at SS, TT and FF (setup at SS +3.3 ps in the
-functional mode, hold at FF +10.0 ps). The specification's starting utilization of 52% is missed (56.2%
-with scan flops), on the outline that it fixed. Release 1.1 (tag ``v1.1``, run full-9s) is the last
-release, with setup at SS +19.6 ps and hold at FF +6.3 ps, clock insertion at SS of 371.7 ps against
-the 350 ps cap, and the register file's region 10.21 um from the lanes' cells against 5 um; its notes
-stand at that tag.
+byte. The block is not signed off: the sign-off command passes on full-10e in both modes at SS, TT and
+FF (setup at SS +3.3 ps in the functional mode, hold at FF +10.0 ps), but the specification's starting
+utilization of 52% is missed (56.2% with scan flops), on the outline that it fixed. Release 1.1 (tag
+``v1.1``, run full-9s) is the last release. It is not signed off (clock insertion at SS of 371.7 ps
+against the 350 ps cap, the register file's region 10.21 um from the lanes' cells against 5 um, the
+starting utilization as main's); the sign-off command passes on it, with setup at SS +19.6 ps and hold
+at FF +6.3 ps. Its notes stand at that tag.

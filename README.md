@@ -6,23 +6,19 @@ elements four a cycle on a 256-bit AXI4-Stream, measures the configured beam pai
 component carriers, and reports the best pairs on a 64-bit AXI4-Stream within 300 cycles of an
 occasion's last RE. Six SRAMs hold pilot capture and beam history.
 
-Release 1.1 (tag `v1.1`, run full-9s) is the signed-off hand-off: `signoff run` gives SIGNOFF PASS
-on it in both modes at SS, TT and FF (runs/full_run.rst, "full-9s"), with two of the specification's
-own targets missed (clock insertion 371.7 ps at SS, the register file's region 10.21 um from the
-lanes).
+Main is not signed off: the sign-off command passes on run full-10e, but the starting utilization
+misses (56.2% against 52%, listed in `signoff/pending`). full-10e is `make signoff THREADS=8` in a clean
+clone of 3f05f4d on full-10's build, whose stages through the detailed route it kept by their hashes,
+then `make macro-views` and `make signoff-checks` at 76f94cc (runs/full_run.rst, "full-10e"); its record
+run gives `SIGNOFF PASS sharpbill_bre: 29 passed`, and its figures are below: setup at SS +3.3 ps, clock
+insertion 339.3 ps at SS (skew 48.2 ps), the lanes 0.06 um from the register file's region, 136,049
+cells in the final netlist. `macro/` holds full-10e's views, whose LEF is release 1.1's byte for byte.
+No release has been made from main.
 
-Main's flow is signed off too: run full-10e (`make signoff THREADS=8` in a clean clone of 3f05f4d
-on full-10's build, whose stages through the detailed route it kept by their hashes, then `make
-macro-views` and `make signoff-checks` at 76f94cc; runs/full_run.rst, "full-10e") gives `SIGNOFF PASS
-sharpbill_bre: 29 passed` in its record run, with the figures below. Plan rr-3a, scan chains by clock
-gate and setup repair by SLVT before buffering close both of release 1.1's misses: clock insertion 339.3
-ps at SS (skew 48.2 ps), the lanes 0.06 um from the register file's region, and the final netlist has
-136,049 cells against 148,741. Setup at SS passes by 3.3 ps: the ECO may now give a scan flop its SLVT
-flavour or a larger drive, and it did so for the report unit's registers that launch the SINR unit's
-first stage, which the plan still puts across the register file from them. The starting utilization,
-measured after the scan stage, is 56.2% against 52%, the one own target missed, listed in
-`signoff/pending`. `macro/` holds full-10e's views, whose LEF is release 1.1's byte for byte. No release
-has been made from main.
+Release 1.1 (tag `v1.1`, run full-9s) is the last release. It is not signed off (clock insertion 371.7
+ps at SS against 350 ps, the register file's region 10.21 um from the lanes against 5 um, and the
+starting utilization 56.2% with scan flops against 52%); the sign-off command passes on it in both
+modes at SS, TT and FF (runs/full_run.rst, "full-9s").
 
 ![Final database of full-10e (main at 3f05f4d), each unit's cells in their own colour by flow/scripts/unit_picture.py: input stage west, lanes in their region between the capture SRAMs C0 to C3 and the register file's region (dotted, middle), covariance sets in their region east of it below H0, combiner beside H0, history SRAMs H0 and H1 east; the SINR unit lies in the southwest corner with part of it east of the register file, the sorter in the northwest, and grey marks the flow's buffers and the clock tree](doc/layout.png)
 
@@ -31,8 +27,8 @@ has been made from main.
 Version 1.1, tag `v1.1`, on the commit that carries these notes. Its sign-off run with `--record`, own
 checks and hand-off views ran in a clean clone of d7fb1ae and its `--release` run in a clean clone of
 cfca5ad (which adds the record's `runs/signoff.csv`); the commits after them change records and
-documents only. It is a hand-off of a block that the sign-off command signs off, with two of the
-specification's own targets missed:
+documents only. It is not signed off: the sign-off command passes on it, but three of the
+specification's own targets are missed:
 
 - the macro's views (`make handoff`) come from full-9s's final database; the LEF and both Liberty models
   are committed in `macro/` at tag `v1.1` and equal the rebuilt ones, and the model agrees with the block on all 12
@@ -117,17 +113,16 @@ Closed:
   on the synthesized and stitched netlists (`make gatesim-test-mode`, runs/test_mode_gates.rst);
 - constraints for the `func` and `shift` modes; the flow through global placement, the floorplan check,
   the four-state check and the early sign-off run in CI;
-- the whole flow to GDS on the frozen outline. Release 1.1 (full-9s) and main's full-10e are signed
-  off by the sign-off command in both modes at every corner. The ECO runs as passes on their own
+- the whole flow to GDS on the frozen outline, on which the sign-off command passes in both modes at
+  every corner (release 1.1's full-9s and main's full-10e). The ECO runs as passes on their own
   extraction (`flow/scripts/eco.sh`), may give scan flops their SLVT flavour or a larger drive with hold
   repaired in the same pass, and routes only the nets that a pass changed (full-10e: 633 nets in pass
   1, no router violation); the swap stage after it (`flow/scripts/swap.tcl`, `swap_apply.tcl`) moves
   cells of paths within 20 ps of the period to their SLVT flavour in place, routing nothing and checking
   that every wire stays (`make swap-fault` shows the check refusing a wider master and a net without
   wires);
-- setup at SS on main: +3.3 ps in the sign-off and the flow (full-10e), where full-10 missed by 14.1 ps
-  at 11 registers of the SINR unit's first stage. The ECO took the report unit's launching registers
-  (`pair_sums[17]`, `pair_sums[24]`, `report_start`) and four others to SLVT and nine register-file
+- setup at SS on main: +3.3 ps in the sign-off and the flow (full-10e). The ECO took the report
+  unit's launching registers (`pair_sums[17]`, `pair_sums[24]`, `report_start`) and four others to SLVT and nine register-file
   entry registers to SDFHx2 (runs/full_run.rst, "full-10e");
 - clock insertion and skew at every sink (full-10e: SS 339.3 ps, skew 48.2 ps; FF 247.7 ps, skew
   47.0 ps), closed by plan rr-3a and scan chains ordered by clock gate after four tree attempts
@@ -141,7 +136,8 @@ Closed:
   models committed in `macro/` (full-10e's; the LEF equals release 1.1's), equal to the rebuilt ones and
   in agreement with the block on all 12 figures of `make handoff-check` (full-10e).
 
-Open (each miss stands in `signoff/pending` with its figure):
+Open (each miss stands in `signoff/pending` with its figure). Main is not signed off while the first
+item stands:
 - Starting utilization: 56.2% of the core at the start of global placement against 52%. The core was
   sized from the synthesized netlist with plain flops (52.6% at the RTL freeze), and the scan stage
   puts each flop's wider scan twin in its place before placement; `check_floorplan` now measures it on
