@@ -570,3 +570,15 @@ One row a run. Slack is at SS for setup and FF for hold, in ps; area is standard
      - 136,049
      - 20,504
      - full_run.rst
+   * - full-11
+     - 2026-12-26
+     - ed19b1d
+     - hand-off views, from an empty build at a6c54e2 (main's flow); every flow figure as full-10 and full-10e; sign-off stopped for time before its verdict (26 groups passed)
+     - +3.3 (final)
+     - 0.0 (final)
+     - +10.0 (final)
+     - none, 39.02%
+     - router 0
+     - 136,049
+     - as full-10e (design area 26,292 um2 in both)
+     - full_run.rst

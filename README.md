@@ -12,8 +12,11 @@ clone of 3f05f4d on full-10's build, whose stages through the detailed route it 
 then `make macro-views` and `make signoff-checks` at 76f94cc (runs/full_run.rst, "full-10e"); its record
 run gives `SIGNOFF PASS sharpbill_bre: 29 passed`, and its figures are below: setup at SS +3.3 ps, clock
 insertion 339.3 ps at SS (skew 48.2 ps), the lanes 0.06 um from the register file's region, 136,049
-cells in the final netlist. `macro/` holds full-10e's views, whose LEF is release 1.1's byte for byte.
-No release has been made from main.
+cells in the final netlist. full-11, the same `make signoff THREADS=8` from an empty build at a6c54e2,
+repeated every flow figure of full-10 and full-10e to the last digit and rebuilt the views in `macro/`
+byte for byte; it was stopped for time before its sign-off verdict (runs/full_run.rst, "full-11").
+`macro/` holds full-10e's views, whose LEF is release 1.1's byte for byte. No release has been made
+from main.
 
 Release 1.1 (tag `v1.1`, run full-9s) is the last release. It is not signed off (clock insertion 371.7
 ps at SS against 350 ps, the register file's region 10.21 um from the lanes against 5 um, and the
